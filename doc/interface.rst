@@ -1,0 +1,175 @@
+Biarritz-SWI interface
+======================
+
+This document gives what is seen at the block's ports and registers. The
+algorithms behind them are in the Biarritz-SWI specification.
+
+Ports
+-----
+
+All stream and APB ports are registered at the boundary: every input goes
+straight to a flop and every output comes straight from one. Each stream
+output is a two-entry skid buffer, so its tready input also ends on a flop.
+
+=================  ====  =====  ==========  =====  ===============================================
+Port               Dir   Width  Clock       Edge   Description
+=================  ====  =====  ==========  =====  ===============================================
+pix_clk            in    1      --          east   Pixel clock, 75 MHz
+pix_rst_n          in    1      async       north  Pixel-domain reset, active low
+s_pix_tdata        in    32     pix_clk     east   Pixels 4k to 4k+3, pixel 4k+i in bits 8i+7:8i
+s_pix_tvalid       in    1      pix_clk     east
+s_pix_tlast        in    1      pix_clk     east   Beat 255 of a row
+s_pix_tuser        in    1      pix_clk     east   First beat of a frame
+s_pix_tready       out   1      pix_clk     east   High whenever the pixel domain is out of reset
+m_row_tdata        out   32     pix_clk     east   Bins 4k to 4k+3, bin 4k+i in bits 8i+7:8i
+m_row_tvalid       out   1      pix_clk     east
+m_row_tlast        out   1      pix_clk     east   Beat 127 of a row, and the closing beat
+m_row_tuser        out   1      pix_clk     east   Beat 0 of the first row sent of a frame
+m_row_tready       in    1      pix_clk     east
+m_def_tdata        out   32     pix_clk     east   Record or summary
+m_def_tvalid       out   1      pix_clk     east
+m_def_tlast        out   1      pix_clk     east   Summary beat
+m_def_tready       in    1      pix_clk     east
+pclk               in    1      --          north  APB clock, 50 MHz, asynchronous to pix_clk
+presetn            in    1      async       north  APB reset, active low
+apb_paddr          in    14     pclk        north  Byte address; bits 1:0 are ignored
+apb_psel           in    1      pclk        north
+apb_penable        in    1      pclk        north
+apb_pwrite         in    1      pclk        north
+apb_pwdata         in    32     pclk        north
+apb_prdata         out   32     pclk        north
+apb_pready         out   1      pclk        north
+apb_pslverr        out   1      pclk        north
+scan_en            in    1      --          north  0 in function, 1 in scan shift
+test_mode          in    1      --          north  0 in function, 1 in scan modes
+scan_in            in    8      --          north  Chains 0 to 6 on pix_clk, chain 7 on pclk
+scan_out           out   8      --          north  Tied low until the chains are stitched
+=================  ====  =====  ==========  =====  ===============================================
+
+Pixel stream
+~~~~~~~~~~~~
+
+A row is 256 beats with s_pix_tlast on the last, and a frame is 128 rows with
+s_pix_tuser on its first beat. The sensor sends a row every 280 cycles. Rows
+that break these rules are handled as the specification's pixel input section
+says: they are discarded or dropped and counted, and a frame that is cut ends
+with a summary flagged malformed.
+
+Row stream
+~~~~~~~~~~
+
+Each row that is sent is one packet of 128 beats with m_row_tlast on beat 127.
+m_row_tuser marks beat 0 of the first row sent of each frame. A row whose
+first beat has been sent is always finished. Rows that the block cannot keep
+while m_row is held off are dropped whole and counted in ROWS_DROPPED. After
+every pixel-domain reset the first beat on m_row is a closing beat (tlast 1,
+tuser 0, tdata 0), which the receiver discards together with any other packet
+that is not 128 beats long.
+
+Defect stream
+~~~~~~~~~~~~~
+
+Each frame's records are followed by one summary beat with m_def_tlast high.
+The first m_def beat after every pixel-domain reset is an aborted summary
+(0x8000_0000, tlast high). Formats:
+
+=======  ====================  =======  ==========================================
+Bits     Record (tlast 0)      Bits     Summary (tlast 1)
+=======  ====================  =======  ==========================================
+8:0      first bin             15:0     records dropped, saturating
+17:9     last bin              19:16    frames covered, saturating at 15
+24:18    first row             27:20    clusters lost, saturating
+31:25    last row              28       0
+\        \                     29       a row of a covered frame was dropped
+\        \                     30       a covered frame was malformed or cut
+\        \                     31       aborted by a pixel-domain reset
+=======  ====================  =======  ==========================================
+
+APB
+~~~
+
+APB3 with wait states. Every access takes several pclk cycles, because it is
+carried out in the pixel domain. PSLVERR is high, and the access has no
+effect, for an address that is not in the register map below, for a write to
+a read-only register, and for every access that starts while the pixel domain
+is in reset (as seen in pclk). Reads of write-only bits return zero.
+
+Registers
+---------
+
+Addresses are byte addresses on apb_paddr. All registers are 32 bits and reset
+by pix_rst_n. Unlisted bits read as zero and ignore writes.
+
+============  =================  ======  ============  ==========================================================
+Address       Name               Access  Reset         Fields
+============  =================  ======  ============  ==========================================================
+0x000         ID                 RO      0x5357_4901   Block identifier
+0x008         TRACK_THRESHOLD    RW      0x0000_0020   [7:0] gradient threshold T
+0x00C         TRACK_GAIN         RW      0x0000_0002   [2:0] filter gain G
+0x010         RADIUS_MAX         RW      0x0000_00A0   [7:0] largest radius in pixels; a write above 160 stores 160
+0x014         COMPARE_K          RW      0x0000_0040   [7:0] threshold factor k, Q4.4
+0x018         STITCH_DEFAULT     RW      0x0000_0000   [4:0] d01, [12:8] d20, signed; a write outside -8..8 saturates
+0x020         VIEW0_WINDOW       RW      0x0145_0010   [9:0] start, [25:16] end (pixels 16 to 325)
+0x024         VIEW1_WINDOW       RW      0x029A_0165   [9:0] start, [25:16] end (pixels 357 to 666)
+0x028         VIEW2_WINDOW       RW      0x03EF_02BA   [9:0] start, [25:16] end (pixels 698 to 1007)
+0x030         VIEW0_INIT         RW      0x0960_0AA8   [13:0] centre Q10.4, [27:16] radius Q8.4 (170.5, 150)
+0x034         VIEW1_INIT         RW      0x0960_1FF8   [13:0] centre, [27:16] radius (511.5, 150)
+0x038         VIEW2_INIT         RW      0x0960_3548   [13:0] centre, [27:16] radius (852.5, 150)
+0x040         VIEW0_STATE        RO      from INIT     [13:0] centre, [27:16] radius, [31] walls lost in the last good row
+0x044         VIEW1_STATE        RO      from INIT     as VIEW0_STATE
+0x048         VIEW2_STATE        RO      from INIT     as VIEW0_STATE
+0x050         STITCH_STATE       RO      from DEFAULT  [4:0] d01, [12:8] d12, [20:16] d20 in use
+0x060         ROWS_DROPPED       RC      0             [15:0] rows dropped for lack of a buffer, saturating
+0x064         ROWS_MALFORMED     RC      0             [15:0] short, long and cut rows, saturating
+0x068         ROWS_DISCARDED     RC      0             [15:0] rows discarded while waiting for a start of frame
+0x06C         RECORDS_DROPPED    RC      0             [15:0] records dropped for a full FIFO, saturating
+0x070         CLUSTERS_LOST      RC      0             [15:0] runs lost with all 16 clusters open, saturating
+0x074         WALLS_LOST         RC      0             [15:0] view-rows with lost walls, saturating
+0x078         FRAMES             RC      0             [15:0] frames ended, wrapping
+0x2000        MODEL_MAP          RW      kept          Window of 2,048 words onto the four model maps
+============  =================  ======  ============  ==========================================================
+
+RC registers are read-only, and any write to one clears it (the write data
+is ignored and PSLVERR stays low). A write of VIEWv_INIT also arms the load
+of view v's tracker state at the next good row end. STITCH_STATE's reset value
+is the reset value of STITCH_DEFAULT, all offsets zero.
+
+Model-map window
+~~~~~~~~~~~~~~~~
+
+Byte address 0x2000 + 2048m + 4a reaches word a (0 to 511) of u_model_map_m
+(m = 0 to 3), so apb_paddr[12:11] selects the macro and apb_paddr[10:2] the
+word. The word holds two model entries, each {variance[7:0], mean[7:0]}: band
+h and bin b lie in macro m = b & 3 at word a = 64h + (b >> 3), in bits 15:0 if
+bit 2 of b is 0 and in bits 31:16 if it is 1. A write stores the whole word.
+The maps have no reset value and keep their contents through both resets.
+
+Where requests meet
+-------------------
+
+==========================================  ==========================================================================
+Case                                        Outcome
+==========================================  ==========================================================================
+APB map write and comparator read,          The write waits one cycle and the read returns the old word. The
+same macro and word, same cycle             comparator reads each word once a row, so the write never waits longer.
+APB map read and comparator read            Both complete; they use different ports.
+Record FIFO with one entry free             A record is dropped and counted; a summary is written.
+Summary with no entry free                  It waits in a holding register; later summaries merge into it and
+                                            records are dropped until it is written.
+Row buffer still being sent when a          The new row is dropped whole and counted; the row being sent finishes.
+row must be remapped
+Register write and the logic that uses it   Tracker registers take effect at the next row end, STITCH_DEFAULT at the
+                                            next frame end, COMPARE_K and windows from a beat that is free; the
+                                            order against the row in flight is free.
+Write of an RC register and an increment    The clear wins: the counter reads zero afterwards.
+in the same cycle
+APB access and pix_rst_n                    An access in flight may or may not take effect, even if it ends with
+                                            PSLVERR; one that starts after pclk has seen the reset ends at once
+                                            with PSLVERR and no effect. The first access after the reset ends
+                                            completes normally.
+APB access and presetn                      The access is cut; its write may or may not take effect, but a map
+                                            write is done whole or not at all. The first access after presetn
+                                            ends completes normally.
+Pixel beat in the first cycle after         Accepted: s_pix_tready rises with the end of reset, and a beat with
+pix_rst_n ends                              s_pix_tuser starts a frame at once.
+==========================================  ==========================================================================

@@ -1,0 +1,622 @@
+Biarritz-SWI specification
+==========================
+
+Biarritz-SWI inspects the sidewall of a spinning container. Each sensor row
+holds the direct view and two mirror views of the container. The block finds
+the walls of each view, unwraps the three views into angle bins, stitches them
+into one row of 512 bins, sends that row out, and compares every bin with a
+learned model of a good container. Defective bins are grouped into clusters,
+and each cluster leaves as a 32-bit record.
+
+The block is one flat sky130hd design clocked at 75 MHz, with nine SRAM macros.
+It sits beside the SoC's stream crossbar, which owns its east edge. Ports and
+registers are specified in the interface document (Biarritz-SWI interface).
+This document covers the algorithms, number formats, timing, floorplan and
+clocking.
+
+Overview
+--------
+
+.. code-block:: text
+
+   s_pix ──> swi_pix_in ──> line buffer 0/1 ──> swi_remap ──> row buffer 0/1 ──> swi_stitch ──> swi_row_out ──> m_row
+                 │                                  ^                                 │
+                 └──> swi_tracker ──(centre, radius)┘                                 v
+                                                                    model map 0..3 ─> swi_compare ─> swi_cluster
+                                                                                                          │
+   APB ──> swi_apb ══(handshake)══> swi_regs ──> model map port 0           m_def <── swi_record_fifo <───┘
+
+A row travels through the block in three line periods. In the first, its
+pixels are written into a line buffer while the tracker watches them. At the
+end of the row the tracker updates each view's centre and radius, and the
+remap unit unwraps the buffered row into three views of 200 bins each and
+writes them into a remapped-row buffer. Once the remap has finished, the
+stitcher reads that buffer, blends the three views into 512 bins and sends the
+row on m_row, while the comparator tests the same bins and the clusterer turns
+failing bins into records.
+
+Main figures
+~~~~~~~~~~~~
+
+============================  ==========================================
+Item                          Value
+============================  ==========================================
+Pixel clock (pix_clk)         13.333 ns (75 MHz)
+APB clock (pclk)              20 ns, asynchronous to pix_clk
+Row                           1,024 pixels of 8 bits, 256 beats of 4
+Line period                   280 cycles (256 beats and 24 of blanking)
+Frame                         128 rows, eight height bands of 16 rows
+Output row                    512 bins of 8 bits, 128 beats of 4
+Views                         3, each unwrapped into 200 bins
+Remap lanes L                 parameter LANES, 3 or 4 (see Sizing)
+Open clusters                 16
+Record FIFO                   256 entries in one SRAM
+============================  ==========================================
+
+Number formats
+--------------
+
+Pixels and bins are unsigned 8-bit values. Positions along the row use pixel
+units with four fraction bits (written Q10.4 for a position of up to 1023.9375
+and Q8.4 for a radius). Signed values are two's complement.
+
+==================  ==========  ======================================
+Quantity            Format      Range
+==================  ==========  ======================================
+Centre c            Q10.4       0 to 16383 (0 to 1023.9375 pixels)
+Radius r            Q8.4        0 to 2560 (0 to 160 pixels)
+Sine table entry    0.16        0 to 61,584 (sin 70 degrees)
+Remap position x    Q10.4       clamped to 0 to 16368
+Seam offsets        signed 5b   -8 to +8
+Threshold factor k  Q4.4        0 to 15.9375
+==================  ==========  ======================================
+
+Line period budget
+------------------
+
+Cycle 0 of row n's period is the cycle in which its first beat is accepted.
+The sensor sends a row every 280 cycles.
+
+=======================================  ==========================  ==================
+Step                                     Cycles of row n's period    Limit
+=======================================  ==========================  ==================
+Pixels written into line buffer n mod 2  0 to 255                    one beat a cycle
+Tracker update, remap start              256 to at most 270          14 cycles
+Remap of 600 bins                        270 to about 440 (L = 4)    ends before 550
+Stitch, compare, send on m_row           after the remap ends        128 beats
+=======================================  ==========================  ==================
+
+The tracker closes a loop across rows. The last beat of row n must update the
+centre and radius that row n's first remap address uses, within 14 cycles, so
+that the remap starts inside the sensor's 24 cycles of blanking. The tracker's
+wall search is finished one cycle after the last beat, the filter takes two
+cycles, the first lane position three more (sine table, multiply, add), and the
+line-buffer address is registered in the next. The RTL holds an assertion that
+the first remap read of a row is issued at most 14 cycles after its last beat.
+
+The remap of row n must end before row n+1's remap starts (cycle 550 at the
+latest) and before row n+2 starts writing line buffer n mod 2 (cycle 560). At
+L = 4 it takes about 170 cycles and at L = 3 about 220.
+
+Pixel input (swi_pix_in)
+------------------------
+
+s_pix_tready is high whenever the pixel domain is out of reset, so the sensor
+is never stalled. Every beat that is accepted is either written into a line
+buffer or discarded. A row is counted by its beats: beat 0 of a row is the
+first beat after the previous row ended, and beat k of the row is written to
+word k of its line buffer, pixel 4k+i from bits 8i+7 to 8i.
+
+Normal operation is a beat with s_pix_tuser that starts row 0 of a frame, 256
+beats a row with s_pix_tlast on beat 255, and 128 rows a frame. Rows alternate
+between the two line buffers.
+
+The input has three states: waiting for a start of frame, in a row, and
+skipping to the end of a long row.
+
+* After reset, and after row 127 of a frame has ended, the input waits for a
+  start of frame. Beats without s_pix_tuser are discarded, and each run of
+  discarded beats that ends with s_pix_tlast counts as one discarded row
+  (register ROWS_DISCARDED).
+* A beat with s_pix_tuser always starts row 0 of a new frame, whatever the
+  state. If a frame was open (it had started and row 127 had not ended), that
+  frame is cut: it ends there, flagged malformed, and the beats of its
+  unfinished row, if any, are discarded and count as one malformed row.
+* A short row (s_pix_tlast before beat 255) ends at that beat and is malformed.
+* A long row (no s_pix_tlast on beat 255) ends at beat 255 and is malformed;
+  the input then discards beats up to and including the next s_pix_tlast.
+* A malformed row is counted (ROWS_MALFORMED), marks its frame malformed, and
+  is dropped: it is not tracked, remapped or sent, but its position in the
+  frame counts, so the next row has the next row index.
+* If a row would start in a line buffer that the remap is still reading (only
+  possible with rows shorter than the remap), the row is not written and is
+  dropped (ROWS_DROPPED).
+
+Row events
+~~~~~~~~~~
+
+The later stages see a frame as an ordered sequence of rows and events. Every
+row that ends, good or malformed, sent or dropped, passes its events on in row
+order:
+
+* band end, after a row whose index is 15 modulo 16;
+* frame end, after row 127, or when a frame is cut (flagged malformed).
+
+The stitcher and the clusterer act on these events in order, also for rows
+that were dropped, so a frame's summary is sent even when its last rows were
+dropped. Between two rows that are processed, any number of dropped rows and
+events may have passed; the RTL keeps them as flags and counts beside each
+queued row rather than as a queue of rows.
+
+Edge tracker (swi_tracker)
+--------------------------
+
+For each good row the tracker finds the two walls of each view and filters
+the view's centre and radius across rows. Each view v has a search window
+[start_v, end_v] of pixel indices (register VIEWv_WINDOW, 1 <= start <=
+end <= 1023).
+
+The gradient at pixel i is g(i) = \|p(i) - p(i-1)\| for i from 1 to 1023. The
+first wall of view v is the least i in its window with g(i) >= T, and the last
+wall is the greatest such i, where T is TRACK_THRESHOLD. If no pixel of the
+window reaches T, or first = last, the view's walls are lost in this row: its
+centre and radius are kept, and WALLS_LOST counts it.
+
+Otherwise the measurement is
+
+* measured centre mc = (first + last) x 8 (Q10.4),
+* measured radius mr = min((last - first) x 8, 16 x RADIUS_MAX) (Q8.4),
+
+and the filter, with gain G = TRACK_GAIN (0 to 7), computes
+
+* c <- c + ((mc - c) >>> G),
+* r <- min(r + ((mr - r) >>> G), 16 x RADIUS_MAX),
+
+where >>> is an arithmetic shift right (rounding towards minus infinity) of
+the signed difference. G = 0 takes each measurement as it is.
+
+After reset the state of view v is the reset value of VIEWv_INIT. Writing
+VIEWv_INIT arms a load: at the next row end of a good row, view v's state is
+loaded from the register in place of the filter update, and the load is
+disarmed. A malformed row updates nothing. A row dropped for lack of a buffer
+is still tracked.
+
+Remap (swi_remap, swi_remap_lane)
+---------------------------------
+
+The remap unwraps each view into 200 angle bins j = 0 to 199. Bin j sits at
+angle theta_j = (j - 99.5) x 2 pi / 512, so that one bin is 360/512 degrees of
+the container, a view's nominal 171 bins cover 120 degrees, and 14 bins on each
+side leave room for the seam windows and offsets.
+
+The sine table holds ROM[k] = round(65536 x sin((k + 0.5) x pi / 256)) for
+k = 0 to 99. For bin j, with the view's filtered centre c and radius r from the
+same row's tracker update:
+
+* u = (r x ROM[j - 100] + 32768) >> 16 for j >= 100, and
+  u = (r x ROM[99 - j] + 32768) >> 16 for j < 100 (u is Q8.4),
+* x = c + u for j >= 100, and x = c - u for j < 100,
+* x is clamped to 0 to 16368, then i = x >> 4 and f = x & 15,
+* bin = (p(i) x (16 - f) + p(min(i + 1, 1023)) x f + 8) >> 4.
+
+The views are unwrapped in the order 0, 1, 2, and bin j of view v is written
+into the row buffer at word 50v + (j >> 2), bits 8(j & 3) + 7 to 8(j & 3). A
+row uses 150 of the buffer's 256 words.
+
+Lanes and the pixel window
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+L lanes compute L consecutive bins of a view a cycle. Within a view x never
+decreases with j, because r >= 0 and the sine grows with j. The lanes share a
+window of four consecutive line-buffer words (16 pixels), which both ports of
+the line buffer refill two words a cycle. The window moves on by two words
+whenever the group's first pixel lies in its second half, and a group is
+computed once its last pixel and neighbour are inside. At r = 160 neighbouring
+bins are at most 1.96 pixels apart, so a group of four spans at most 7 pixels
+plus the neighbour, and the window moves at most two words a group. Each view
+starts with an empty window at the word of its first pixel. Reads beyond word
+255 are never used.
+
+With L = 3 the last group of each view holds two bins. The lanes' results are
+packed four to a word before they are written.
+
+Row buffers and dropping rows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Remapped rows use the two row buffers alternately. A buffer is free once the
+stitcher has read the last word of the row in it. When the remap is to start a
+row and the next buffer is not free, or the remap is still busy with the
+previous row, the row is dropped whole and counted (ROWS_DROPPED). Its tracker
+update has already run and its events still pass. A row whose first beat has
+left on m_row is therefore always finished, however long m_row is held off.
+
+Stitcher (swi_stitch, swi_stitch_search)
+----------------------------------------
+
+Let V_v[j] be bin j of view v in the current row buffer. The output row has
+seams at output bins 171 (view 0 to view 1), 342 (view 1 to view 2) and 0
+(view 2 to view 0). View v starts at output bin S_v, with S_0 = 0, S_1 = 171
+and S_2 = 342.
+
+The three seam offsets d01, d12 and d20 always add up to zero, so view 0 stays
+in place and the other two views shift by e_1 = d01 and e_2 = -d20. Output bin
+b (taken as b - 512 for view 0 when b >= 506) maps to view v's bin
+j_v(b) = b - S_v + 14 + e_v.
+
+==============  ==============================================
+Output bins     Value
+==============  ==============================================
+0 to 5          seam 2-0 window, positions 6 to 11
+6 to 164        V_0[j_0(b)]
+165 to 176      seam 0-1 window, positions 0 to 11
+177 to 335      V_1[j_1(b)]
+336 to 347      seam 1-2 window, positions 0 to 11
+348 to 505      V_2[j_2(b)]
+506 to 511      seam 2-0 window, positions 0 to 5
+==============  ==============================================
+
+In a seam window at position p the first view A (the one before the seam) and
+the second view B are blended as
+
+   bin = (A x (16 - w_p) + B x w_p + 8) >> 4,
+
+with A = V_A[j_A(b)], B = V_B[j_B(b)] and the weights w = 1, 2, 3, 5, 6, 7,
+9, 10, 11, 13, 14, 15 for p = 0 to 11. For every offset in range all indices
+lie between 0 and 198.
+
+Seam correlation
+~~~~~~~~~~~~~~~~
+
+For each row that is sent, the stitcher forms the sum of absolute differences
+of each seam at each offset d from -8 to +8, with view A at its nominal place:
+
+* SAD01(d) = sum over p = 0..11 of \|V_0[179 + p] - V_1[8 + p + d]\|,
+* SAD12(d) = sum over p = 0..11 of \|V_1[179 + p] - V_2[8 + p + d]\|,
+* SAD20(d) = sum over p = 0..11 of \|V_2[178 + p] - V_0[8 + p + d]\|.
+
+Each is added into its own 16-bit accumulator ACC_s(d), 51 in all. A band of
+16 rows gives at most 48,960, so the accumulators never overflow.
+
+At a band end, if at least one row has been added since the last band end or
+frame end, the stitcher chooses the offsets for the following rows. Among all
+(d01, d12, d20) in -8 to +8 with d01 + d12 + d20 = 0 (217 choices) it takes the
+least total ACC01(d01) + ACC12(d12) + ACC20(d20). Ties go to the least
+\|d01\| + \|d12\| + \|d20\|, then the least d01, then the least d20, so the
+result does not depend on the order of the search. The accumulators are then
+cleared. The offsets of band b thus apply from the first row of band b+1.
+
+At a frame end the accumulators are cleared and the offsets return to the
+firmware defaults d01 = STITCH_DEFAULT.d01 and d20 = STITCH_DEFAULT.d20 (d12 =
+-(d01 + d20)), which band 0 of the next frame uses. The defaults are each
+saturated to -8 to +8. A pair whose d12 lies outside that range still blends
+correctly, because only e_1 and e_2 index the views.
+
+Rows on m_row
+~~~~~~~~~~~~~
+
+Beat k of a row carries output bins 4k to 4k+3, bin 4k+i in bits 8i+7 to 8i.
+m_row_tlast is set on beat 127. m_row_tuser is set on beat 0 of the first row
+sent of each frame, which is row 0 unless that row was dropped. After every
+pixel-domain reset the first m_row beat is a single closing beat with tlast
+high, tuser low and tdata zero; it ends a row packet that the reset may have
+cut, and a receiver discards every row packet that is not 128 beats long.
+
+Comparator (swi_compare)
+------------------------
+
+The model holds, for each height band h (0 to 7) and output bin b, a mean and
+a variance of 8 bits each. A row with index n is compared with band h = n >> 4.
+Bin b fails when
+
+   16 x (x - mean)^2 > k x variance,
+
+with x the bin sent on m_row and k = COMPARE_K (Q4.4), all as unsigned
+integers without rounding.
+
+Model-map layout
+~~~~~~~~~~~~~~~~
+
+The entry of (h, b) lies in macro u_model_map_m with m = b & 3, at word
+a = 64h + (b >> 3), in bits 15 to 0 if (b >> 2) is even and in bits 31 to 16
+if it is odd. Mean is the low byte of the entry and variance the high byte.
+Each output beat therefore needs one entry from each of the four macros, and
+two successive beats share a word.
+
+The comparator reads port 1 of all four macros once for every word, in the
+cycle in which it needs the word, and keeps the words in flops for the second
+beat, so no address is read twice for one row. APB reaches port 0. When an
+APB write and a port 1 read meet on the same macro address in one cycle, the
+write waits one cycle and the read returns the old word; the next read of that
+address comes in a later row, so a write never waits more than one cycle.
+Every flop that drives port 0 of a model map keeps its value through an
+asynchronous reset (see Clocks and resets).
+
+Clusterer (swi_cluster)
+-----------------------
+
+The comparator's results form a row of 512 pass or fail bits. A run is a
+maximal sequence of failing bins in one row; runs do not wrap from bin 511 to
+bin 0. The clusterer holds up to 16 open clusters, numbered 0 to 15. Each has
+a bounding box (first and last bin, first and last row) and the span of the
+runs that joined it in the last row processed.
+
+Rows are processed in order, runs within a row from bin 0 upwards:
+
+1. A run [s, e] joins the open cluster with the least number whose span from
+   the last row processed overlaps it (s <= span end and e >= span start).
+   Clusters opened in the same row are not joined. The cluster's box grows to
+   take in the run and the row, and the run is added to its span for this row
+   (the span becomes the least start and greatest end of its runs).
+2. A run that joins no cluster opens one in the least free number, with the
+   run as its box and span. If all 16 are in use, the run is lost and counted
+   (CLUSTERS_LOST, and in the frame's summary).
+3. After the row's last run, each open cluster that no run of this row joined
+   is closed in number order: its record is sent and its number is free again.
+
+A row that was dropped is skipped, and the next row is compared with the spans
+of the last row processed. At a frame end every open cluster is closed in
+number order, and then the frame's summary is sent.
+
+The clusterer takes about one cycle for each group of four bins and one for
+each further run that ends in the same group. A row is sent only when the
+clusterer has finished the row before the previous one, so a pathological
+pattern of many short runs slows the sending and can cause dropped rows.
+
+Record format
+~~~~~~~~~~~~~
+
+==========  ==============================================
+Bits        Field (record, m_def_tlast = 0)
+==========  ==============================================
+8:0         first bin of the box
+17:9        last bin of the box
+24:18       first row of the box
+31:25       last row of the box
+==========  ==============================================
+
+==========  ==============================================
+Bits        Field (summary, m_def_tlast = 1)
+==========  ==============================================
+15:0        records dropped, saturating at 65,535
+19:16       frames covered, saturating at 15 (normally 1)
+27:20       clusters lost, saturating at 255
+28          reserved, 0
+29          a row of a covered frame was dropped
+30          a covered frame was malformed or cut
+31          aborted: first beat after a pixel-domain reset
+==========  ==============================================
+
+The aborted summary has bit 31 set and every other bit zero. It is the first
+m_def beat after every pixel-domain reset, and it closes a record packet that
+the reset may have cut.
+
+Record FIFO (swi_record_fifo)
+-----------------------------
+
+Records and summaries wait in a 256-entry FIFO in u_record_fifo, ahead of the
+m_def skid buffer. A record is written only while two or more entries are
+free, and a summary whenever one is free, so a summary always finds room
+behind the records of its frame. A record that finds fewer than two entries
+free is dropped and counted in the summary of its frame.
+
+A summary that finds no entry free waits in a holding register. While it
+waits, records are dropped and counted, and the summary of every further frame
+that ends is merged into it: the dropped counts and lost counts add
+(saturating), the frame counts add (saturating at 15), and the flags are ORed.
+Likewise, frame ends that reach the clusterer with no row processed between
+them give one summary that covers them all. The receiver counts frames by the
+frame count of each summary, not by tlast alone.
+
+The FIFO is written on port 0 and read on port 1. A word is read no earlier
+than the cycle after its write, so the two ports never meet on one address.
+
+APB and register file (swi_apb, swi_regs)
+-----------------------------------------
+
+The APB slave runs on pclk. Each access is passed to the register file on
+pix_clk by a four-phase handshake: the APB half holds the address, write data
+and direction in flops without reset, raises a request, and keeps those flops
+stable until the acknowledge has fallen again. The pixel half synchronizes the
+request, performs the access, holds the read data and raises the acknowledge,
+which the APB half synchronizes and answers by ending the access (PREADY) and
+lowering the request. The pixel half lowers the acknowledge when it sees the
+request low. An access takes about eight pclk cycles, and a model-map read a
+few pix_clk cycles more for the SRAM.
+
+Clocks and resets
+-----------------
+
+=========  =================  ============  ==================================
+Clock      Port               Period        Domain
+=========  =================  ============  ==================================
+pix_clk    pix_clk (east)     13.333 ns     data path, memories, register file
+pclk       pclk (north)       20 ns         APB slave and its handshake half
+=========  =================  ============  ==================================
+
+Each domain has an active-low reset, pix_rst_n and presetn, asserted
+asynchronously and released through a two-flop synchronizer in its own domain
+(swi_reset_sync). In test mode the synchronizer is bypassed, so that the reset
+pin controls the flops directly.
+
+The flops that drive port 0 of the model maps are treated apart. The address
+and data flops have no reset. The select and write-enable flops, and the
+pixel half of the handshake that controls them, take a reset whose assertion
+is synchronized to pix_clk (one more flop after the synchronizer, without
+asynchronous reset), so a reset can only cancel a whole write at a clock edge
+and never corrupt an address inside its setup window.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================  =============================================================
+Reset                   Effect
+======================  =============================================================
+pix_rst_n               Resets the data path, the register file, the stream ports and
+                        the pixel half of the handshake. s_pix_tready, m_row_tvalid and
+                        m_def_tvalid are low while it is asserted. SRAM contents are
+                        kept, so the model maps survive. After release the input waits
+                        for a start of frame, m_row first sends its closing beat and
+                        m_def its aborted summary.
+presetn                 Resets the APB half only. PREADY is low while it is asserted.
+                        The register file, the data path and the model maps run on.
+======================  =============================================================
+
+An APB access that is in flight when either reset is asserted may or may not
+take effect, even when it ends with PSLVERR. Once the pixel domain's reset has
+been seen in pclk through a synchronizer, every new APB access ends at once
+with PSLVERR high and no effect, and so does an access whose handshake the
+reset cut. The pixel half answers no request until it has seen the request
+low after its reset, so a request left over from before the reset is never
+carried out twice.
+
+Modes
+~~~~~
+
+=======  ==========  =========  ===============================
+Mode     pix_clk     pclk       Case analysis
+=======  ==========  =========  ===============================
+func     13.333 ns   20 ns      scan_en = 0, test_mode = 0
+shift    40 ns       40 ns      scan_en = 1, test_mode = 1
+=======  ==========  =========  ===============================
+
+Full scan uses mux-D scan flops in eight chains: scan_in[6:0] to scan_out[6:0]
+on pix_clk, balanced by flop count, and scan_in[7] to scan_out[7] on pclk.
+Chains never mix clocks and never end on a synchronizer's first stage. The
+scan ports are declared in the RTL with the outputs tied low, and the chains
+are stitched after the first global placement. Clock gates are the kit's
+sky130_fd_sc_hd__sdlclkp behind swi_clock_gate, with the test enable driven by
+scan_en, so every gate is open during shift.
+
+Memories
+--------
+
+All nine macros are the kit's dual-port SRAMs (port 0 read-write, port 1
+read-only). Read data appears after the falling edge and is captured by a flop
+next to the macro at the next rising edge. Port 0's data pins lie on the
+macro's south face and port 1's on its north face, so a macro that is read on
+both ports has capture flops along both faces, and both read paths have the
+same number of register stages to the reader.
+
+==================================  ==================================  ======================  ======================
+Instance                            Macro                               Port 0                  Port 1
+==================================  ==================================  ======================  ======================
+u_line_buf_0, u_line_buf_1          sky130_sram_1kbyte_1rw1r_32x256_8   input writes; remap     remap reads
+                                                                        reads otherwise
+u_row_buf_0, u_row_buf_1            sky130_sram_1kbyte_1rw1r_32x256_8   remap writes; stitcher  stitcher reads
+                                                                        reads otherwise
+u_model_map_0 to u_model_map_3      sky130_sram_2kbyte_1rw1r_32x512_8   APB writes and reads    comparator reads
+u_record_fifo                       sky130_sram_1kbyte_1rw1r_32x256_8   record writes           m_def reads
+==================================  ==================================  ======================  ======================
+
+Sizing
+------
+
+The lane count L (parameter LANES of the top) is the sizing parameter. The
+remapped-row buffer takes one word (four bins) a cycle on its write port and
+the line buffer gives eight pixels a cycle, so a fifth lane adds cells and no
+speed. L is set to 3 or 4 from the first synthesis, whichever comes nearer the
+planned 38,000 standard cells. The counts at both values are kept in the run
+records.
+
+Floorplan
+---------
+
+Utilization is counted as the floorplan tool counts it: standard cells and
+macros over the core area, with the standard cells of the synthesized netlist
+with scan flops and clock gates, before taps and repair. The placed design,
+which also counts taps, clock-tree and repair buffers, reads one or two points
+higher; the check in CI holds the frozen outline, not 45% of the placed
+design.
+
+The core area is (standard-cell area + 2,091,717 um2 of macros) / 0.45, as a
+rectangle 1.5 times as tall (north-south) as it is wide, inset 10 um from the
+die on every side. With 0.5 mm2 of standard cells that gives a core of about
+1,959 x 2,939 um. The outline stays provisional, computed by the flow from the
+synthesized area, until RTL freeze fixes it.
+
+The data enters and leaves at the east edge, so the logic sits in the east
+half and the memories are placed by how far their data must travel.
+
+* The four model maps form a column along the west edge, centred north to
+  south, with 60 to 100 um channels between them for their capture flops. Each
+  read crosses the die in a registered stage of its own.
+* The line buffers lie west of the s_pix pins and the row buffers west of the
+  m_row pins, with the remap lanes between the two pairs and the stitcher and
+  comparator between the row buffers and the east edge.
+* The record FIFO lies west of the revision A m_def pins.
+* No macro comes within 150 um of the east edge. That strip keeps the port
+  registers and skid buffers, and the room for revision B's route from the
+  m_def flops to the south end.
+* pclk, APB and the register file sit along the north edge.
+
+Macros are placed by script from instance-name queries, in N, FN, S or FS
+orientation, so that the busier port faces its reader. Each buffer read on
+both ports keeps a flop channel along its north and its south face. Channels
+get soft placement blockages at their mouths.
+
+Pins
+~~~~
+
+The east edge carries the three streams and pix_clk at a 10 um pitch on met3,
+in the crossbar's order from north to south: the m_def group (tvalid, tready,
+tlast, tdata[31] down to tdata[0]), an empty slot, the s_pix group (tvalid,
+tready, tlast, tuser, tdata[31] down to tdata[0]), an empty slot, pix_clk at
+the edge's midpoint, an empty slot, and the m_row group in the s_pix order.
+That is 111 slots, 1,110 um of the 2,959 um edge, and the south end is left
+free. The north edge carries pclk, the resets, APB and scan, 106 pins.
+
+Clock tree
+~~~~~~~~~~
+
+pix_clk enters at the middle of the east edge and reaches about 10,000 flops
+and 18 macro clock pins. Its insertion delay must be at most 3.5 ns at the
+slow corner, to balance with the crossbar's ports, and its skew at most
+0.7 ns. A buffered trunk runs from the pin to the centre of the core and the
+tree is built below it, with the macro clock pins balanced against their
+capture flops. pclk gets a small tree of its own.
+
+Power
+~~~~~
+
+Power is on met1 rails, met4 straps (vertical) and met5 straps (horizontal).
+The met5 straps are shared with the top, so their pitch and offset are the
+top's: a VPWR and VGND pair every 60 um, 3.2 um wide, the first VPWR strap
+30 um above the core's south edge. The block is fed only at the west and east
+ends of the met5 straps, which are the sign-off sources. Static IR drop must
+be at most 3% per rail, with 4 mW for each 256x32 macro and 5 mW for each
+512x32 macro, 40 mW of macros in all. Signals route on met1 to met4 only.
+
+Budgets
+-------
+
+Port timing. The stream inputs arrive 5.3 ns after the clock and the outputs
+must be valid 5.0 ns before it, counted from the mean clock arrival at the
+registers. With every port registered and 0.4 ns of setup uncertainty, an
+input has 13.333 - 5.3 - 0.4 = 7.6 ns from pin to flop and an output 7.9 ns
+from clock to pin. Revision B's budgets (7.0 ns in, 6.9 ns out) leave 5.9 and
+6.0 ns, which a buffered wire across the 150 um strip meets.
+
+SRAM reads. Read data appears after the falling edge, so a line-buffer or
+model read gets half a cycle, 6.67 ns less uncertainty, from the macro's data
+out to its capture flop, wire included. The flop sits beside the macro face.
+
+Clock. 3.5 ns of insertion delay against an estimated 2.6 ns for a trunk of
+about 1.5 mm and a tree below it, with little margin, is why the trunk is
+designed rather than left to the tree builder.
+
+IR drop. 3% of the 1.8 V typical supply is 54 mV per rail. 40 mW of macros and
+an estimated 30 mW of logic draw about 40 mA, shared by about 49 met5 strap
+pairs fed at both ends.
+
+Revision B
+----------
+
+Revision B raises the pixel input delay to 7.0 ns and both output delays to
+6.9 ns, and moves the m_def group to the south end of the east edge, in the
+order tdata[0] up to tdata[31], tlast, tready, tvalid, with its last pin 40 um
+from the south-east corner. It is made by a script on revision A's routed
+database, which keeps the clock tree, every flop, the macros, the grid and
+the outline, and touches at most 4% of the instances. The m_def port flops
+stay in the east strip where revision A placed them. Their nets are rerouted
+south along the 150 um strip, which holds no macro, with buffers on free sites
+of the strip where a net is long.
