@@ -51,14 +51,24 @@
     "top": "swi_tb",
     "files": [
       "model/swi_model_pkg.sv",
+      "tb/swi_tb_pkg.sv",
       "tb/swi_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=pix_reset",
+      "+test=apb_reset",
+      "+test=malformed",
+      "+test=tracker",
+      "+test=row_stall",
+      "+test=def_stall",
+      "+test=map_collide",
+      "+test=stitch"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/swi_model_pkg.sv",
