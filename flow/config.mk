@@ -1,0 +1,83 @@
+# Biarritz-SWI on the stock flow, sky130hd
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export PROJECT_ROOT
+
+export PLATFORM = sky130hd
+export DESIGN_NAME = biarritz_swi
+export DESIGN_NICKNAME = biarritz_swi
+export FLOW_VARIANT = base
+
+# Netlist and constraints
+# The project Makefile copies the synthesized netlist and the flow SDC into
+# the results folder as 1_2_yosys.v and 1_2_yosys.sdc, so synthesis is not
+# run by the stock flow.
+FLOW_NETLIST ?= $(PROJECT_ROOT)/build/synth/biarritz_swi.v
+FLOW_SDC ?= $(PROJECT_ROOT)/constraints/flow.sdc
+export SYNTH_NETLIST_FILES = $(FLOW_NETLIST)
+export SDC_FILE = $(FLOW_SDC)
+export FLOW_SDC_FILE = $(FLOW_SDC)
+export PLATFORM_TCL = $(PROJECT_ROOT)/flow/sdc_queries.tcl
+export POST_SYNTH_TCL = $(PROJECT_ROOT)/flow/constraints_check.tcl
+
+# Memories
+# Run-time copies: antenna gate area on every input pin, and no 0.04 ns
+# transition limit on the address and mask pins.
+KIT_DIR = $(PROJECT_ROOT)/build/kit
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_MASTERS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+export ADDITIONAL_LEFS = $(foreach master,$(SRAM_MASTERS),$(KIT_DIR)/$(master).lef)
+export ADDITIONAL_GDS = $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(master).gds)
+export ADDITIONAL_LIBS = $(foreach master,$(SRAM_MASTERS),$(KIT_DIR)/$(master)_TT_1p8V_25C.lib)
+
+# Corners
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# Floorplan
+# The outline hook sets DIE_AREA and CORE_AREA from the netlist: macros and
+# standard cells with scan flops over 45% utilization, a core 1.5 times as
+# tall as it is wide, inset 10 um. FROZEN_CORE_SIZE (width and height in um)
+# replaces the computed core once the outline is frozen.
+export CORE_UTILIZATION_TARGET = 0.45
+export CORE_ASPECT_RATIO_TARGET = 1.5
+export CORE_INSET = 10
+export FROZEN_CORE_SIZE =
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/outline.tcl
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export PIN_PITCH = 10
+export EAST_PIN_LAYER = met3
+export NORTH_PIN_LAYER = met2
+
+# Macros, taps and grid
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/macro_check.tcl
+export MACRO_HALO = 10
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+export MACRO_SPACING = 60
+export MACRO_EAST_KEEPOUT = 150
+export MODEL_MAP_CHANNEL = 80
+export REMAP_CHANNEL = 300
+export FIFO_CHANNEL = 100
+export MACRO_CHANNEL_MOUTH = 20
+export MACRO_CHANNEL_WIDEST = 120
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tapcell.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/power_check.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/scan_enable_check.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_report.tcl
+export SCAN_CHAINS_PIX = 7
+export SCAN_ENABLE_FANOUT = 64
+export FLOW_REPORTS = $(PROJECT_ROOT)/build/flow/reports
+
+# Routing
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
