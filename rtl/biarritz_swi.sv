@@ -516,6 +516,7 @@ module biarritz_swi #(
   swi_apb u_apb (
     .pclk         (pclk),
     .rst_n        (apb_rst_n),
+    .test_mode    (test_mode),
     .apb_paddr    (apb_paddr),
     .apb_psel     (apb_psel),
     .apb_penable  (apb_penable),

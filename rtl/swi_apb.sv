@@ -7,6 +7,7 @@
 module swi_apb (
   input  logic        pclk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // APB
   input  logic [13:0] apb_paddr,
@@ -73,16 +74,16 @@ module swi_apb (
   assign apb_paddr_unused = apb_paddr[1:0];
   assign apb_penable_unused = apb_penable;
 
-  // The pixel reset pin, seen in pclk. A pulse too short to be seen here still
-  // drops pixel_running, which stays low until the register file has seen our
-  // request low, so a handshake in flight is always cut.
-  swi_sync #(
-    .RESET_VALUE(1'b1)
-  ) u_pixel_reset_sync (
-    .clk  (pclk),
-    .rst_n(rst_n),
-    .d    (pix_rst_n),
-    .q    (pixel_out_of_reset)
+  // The pixel reset pin, seen in pclk. It clears a reset synchronizer of our
+  // own, so that its assertion is seen at once and its release after two pclk
+  // edges. A pulse too short to be seen here still drops pixel_running, which
+  // stays low until the register file has seen our request low, so a
+  // handshake in flight is always cut.
+  swi_reset_sync u_pixel_reset_sync (
+    .clk      (pclk),
+    .rst_n_in (pix_rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(pixel_out_of_reset)
   );
 
   assign pixel_reset_seen = ~pixel_out_of_reset;
