@@ -13,7 +13,8 @@ export FLOW_HOME PDK_ROOT
 NUM_CORES := 8
 
 include tools/flow.mk
--include tools/synth.mk
+include tools/synth.mk
+include tools/sim.mk
 
 # Hand-off from synthesis
 FLOW_NETLIST ?= build/synth/biarritz_swi.v
@@ -162,3 +163,24 @@ check-floorplan-fails: $(KIT_FILES)
 # What CI runs of the layout
 .PHONY: flow-ci
 flow-ci: place check-floorplan check-floorplan-fails signoff-early
+
+# Testbench, coverage and mutants through the sign-off command
+SIGNOFF_CONFIG := signoff/biarritz_swi.toml
+
+.PHONY: signoff-function
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff-function
+
+# What CI runs, in this order
+CI_STEPS := signoff-function flow-ci eqcheck
+
+.PHONY: ci
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
+	    else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
