@@ -65,7 +65,7 @@ Quantity            Format      Range
 ==================  ==========  ======================================
 Centre c            Q10.4       0 to 16383 (0 to 1023.9375 pixels)
 Radius r            Q8.4        0 to 2560 (0 to 160 pixels)
-Sine table entry    0.16        0 to 61,584 (sin 70 degrees)
+Sine table entry    0.16        0 to 61,568 (ROM[99])
 Remap position x    Q10.4       clamped to 0 to 16368
 Seam offsets        signed 5b   -8 to +8
 Threshold factor k  Q4.4        0 to 15.9375
@@ -108,8 +108,8 @@ first beat after the previous row ended, and beat k of the row is written to
 word k of its line buffer, pixel 4k+i from bits 8i+7 to 8i.
 
 Normal operation is a beat with s_pix_tuser that starts row 0 of a frame, 256
-beats a row with s_pix_tlast on beat 255, and 128 rows a frame. Rows alternate
-between the two line buffers.
+beats a row with s_pix_tlast on beat 255, and 128 rows a frame. Row n of a
+frame is written into line buffer n mod 2.
 
 The input has three states: waiting for a start of frame, in a row, and
 skipping to the end of a long row.
@@ -121,16 +121,19 @@ skipping to the end of a long row.
 * A beat with s_pix_tuser always starts row 0 of a new frame, whatever the
   state. If a frame was open (it had started and row 127 had not ended), that
   frame is cut: it ends there, flagged malformed, and the beats of its
-  unfinished row, if any, are discarded and count as one malformed row.
+  unfinished row, if any, are discarded and count as one malformed row. When
+  that beat also carries s_pix_tlast, the cut comes first and the beat is a
+  short row 0 of the new frame.
 * A short row (s_pix_tlast before beat 255) ends at that beat and is malformed.
 * A long row (no s_pix_tlast on beat 255) ends at beat 255 and is malformed;
   the input then discards beats up to and including the next s_pix_tlast.
 * A malformed row is counted (ROWS_MALFORMED), marks its frame malformed, and
   is dropped: it is not tracked, remapped or sent, but its position in the
   frame counts, so the next row has the next row index.
-* If a row would start in a line buffer that the remap is still reading (only
-  possible with rows shorter than the remap), the row is not written and is
-  dropped (ROWS_DROPPED).
+* If a row would start in a line buffer that the remap is still reading, or
+  that holds a row still waiting for its remap (only possible with rows much
+  shorter than 256 beats, or right after a cut), the row is not written and
+  is dropped (ROWS_DROPPED).
 
 Row events
 ~~~~~~~~~~
@@ -195,7 +198,8 @@ same row's tracker update:
 
 * u = (r x ROM[j - 100] + 32768) >> 16 for j >= 100, and
   u = (r x ROM[99 - j] + 32768) >> 16 for j < 100 (u is Q8.4),
-* x = c + u for j >= 100, and x = c - u for j < 100,
+* x = c + u for j >= 100, and x = c - u for j < 100, where r is taken as at
+  most 2560 (a radius loaded from VIEWv_INIT above 160 pixels unwraps as 160),
 * x is clamped to 0 to 16368, then i = x >> 4 and f = x & 15,
 * bin = (p(i) x (16 - f) + p(min(i + 1, 1023)) x f + 8) >> 4.
 
@@ -289,7 +293,8 @@ At a frame end the accumulators are cleared and the offsets return to the
 firmware defaults d01 = STITCH_DEFAULT.d01 and d20 = STITCH_DEFAULT.d20 (d12 =
 -(d01 + d20)), which band 0 of the next frame uses. The defaults are each
 saturated to -8 to +8. A pair whose d12 lies outside that range still blends
-correctly, because only e_1 and e_2 index the views.
+correctly, because only e_1 and e_2 index the views, and STITCH_STATE then
+shows d12 modulo 32 (the pair -8, -8 reads as 0x10).
 
 Rows on m_row
 ~~~~~~~~~~~~~
@@ -311,7 +316,8 @@ Bin b fails when
    16 x (x - mean)^2 > k x variance,
 
 with x the bin sent on m_row and k = COMPARE_K (Q4.4), all as unsigned
-integers without rounding.
+integers without rounding. k is sampled for each beat, so a new value
+applies from a beat that is free.
 
 Model-map layout
 ~~~~~~~~~~~~~~~~
@@ -403,9 +409,11 @@ A summary that finds no entry free waits in a holding register. While it
 waits, records are dropped and counted, and the summary of every further frame
 that ends is merged into it: the dropped counts and lost counts add
 (saturating), the frame counts add (saturating at 15), and the flags are ORed.
-Likewise, frame ends that reach the clusterer with no row processed between
-them give one summary that covers them all. The receiver counts frames by the
-frame count of each summary, not by tlast alone.
+Likewise, frame ends that queue up behind a busy stitcher or clusterer, with
+no row processed between them, give one summary that covers them all, while
+a frame end that finds the clusterer idle gets a summary of its own. The
+receiver counts frames by the frame count of each summary, not by tlast
+alone.
 
 The FIFO is written on port 0 and read on port 1. A word is read no earlier
 than the cycle after its write, so the two ports never meet on one address.

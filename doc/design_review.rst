@@ -1,0 +1,143 @@
+Biarritz-SWI design review
+==========================
+
+The plan was reviewed before design work by reviewers who had no part in it,
+and later by a second reading of the plan against the requirements. Each
+finding below was worked as a concrete case, and the specification was
+changed as stated. The last column names the testbench run, CI check or run
+record that covers the finding.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - m_row held low from beat 40 of row n past the point where row n+2's
+       remap needs row n's buffer: the 40 beats already sent would have no
+       tlast and join row n+1.
+     - serious
+     - A row whose first beat has left is always finished. Row n+2 is
+       dropped whole and counted; its tracker update still runs.
+     - PENDING
+   * - R2
+     - A full record FIFO also drops the summary, so frame f's records run
+       into frame f+1's packet.
+     - serious
+     - Records need two free entries and a summary one; a summary with no
+       room waits in a holding register.
+     - PENDING
+   * - R3
+     - pix_rst_n in mid-frame leaves an m_def packet open, and m_def has no
+       tuser to resynchronize on.
+     - serious
+     - After every pixel-domain reset m_def first sends an aborted summary
+       with tlast.
+     - PENDING
+   * - R4
+     - Independent seam offsets of +2, +2 and 0 give rows of 508 bins or a
+       4-bin jump at the third seam.
+     - serious
+     - The three offsets are chosen together with d01 + d12 + d20 = 0.
+     - PENDING
+   * - R5
+     - Asynchronous assertion of pix_rst_n during a model-map write moves
+       the address inside its setup window and writes another word.
+     - moderate
+     - No flop that drives a model map's port 0 is reset asynchronously.
+     - PENDING
+   * - R6
+     - An access cut by pix_rst_n can end with PSLVERR after its map write
+       took effect.
+     - moderate
+     - The specification allows either outcome for an access in flight; only
+       accesses that start after pclk has seen the reset have no effect.
+     - PENDING
+   * - R7
+     - A fifth lane brings no speed, because the row buffer takes one word a
+       cycle and the line buffer gives eight pixels.
+     - moderate
+     - L is 3 or 4, set from the first synthesis.
+     - PENDING
+   * - R8
+     - N and FN orientations cannot turn port 1 towards a reader south of
+       the macro, so a line buffer read on both ports would get one word a
+       cycle late.
+     - moderate
+     - S and FS are allowed; buffers read on both ports keep flop channels
+       on both faces and equal register stages.
+     - PENDING
+   * - R9
+     - The placed utilization counts taps and repair buffers and reads about
+       46.5% where the freeze figure is 45%.
+     - moderate
+     - The freeze figure counts synthesized cells with scan; CI holds the
+       frozen outline.
+     - PENDING
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - pix_rst_n falls just before the edge that loads an APB map write. If
+       the handshake's pixel half clears asynchronously, select and write
+       enable can be captured while some address bits keep old values, so
+       another word is written. presetn can likewise clear the held address
+       while the pixel half samples it.
+     - moderate
+     - The pixel half and the map's select and write-enable flops take the
+       synchronized-assertion reset; the APB half's held address, data and
+       direction have no reset and stay stable until the acknowledge falls.
+     - PENDING
+   * - C2
+     - A map write that waits one cycle meets the comparator reading the
+       same word again in the next cycle (a stalled beat, or the second beat
+       of a word).
+     - moderate
+     - The comparator reads each word once a row and keeps it in flops.
+     - PENDING
+   * - C3
+     - Views of 192 bins do not reach the cross-fade windows once a seam
+       offset passes 4 (d01 = +8, d12 = -8 leaves bins 165 to 168 without
+       view 1 data).
+     - serious
+     - 200 bins a view (600 a row, the stated 600/L cycles); view 0 fixed,
+       views 1 and 2 shifted by d01 and -d20.
+     - PENDING
+   * - C4
+     - A dropped first or last row of a frame loses the frame boundary:
+       tuser is not sent, or the clusterer never sees the frame end.
+     - moderate
+     - tuser marks the first row sent of a frame; the frame and band events
+       of dropped rows reach the stitcher and clusterer in row order.
+     - PENDING
+   * - C5
+     - During a long m_def stall a second waiting summary finds the holding
+       register full and one summary is lost.
+     - moderate
+     - Later summaries merge into the waiting one, which counts the frames
+       it covers.
+     - PENDING
+   * - C6
+     - pix_rst_n in mid-row leaves an m_row packet open, so the next frame's
+       first row joins the broken one.
+     - moderate
+     - After every pixel-domain reset m_row first sends a closing beat with
+       tlast; the receiver discards every packet that is not 128 beats long.
+     - PENDING

@@ -1,0 +1,80 @@
+Run records
+===========
+
+Each run that decided something has a record beside this table. Figures are
+at the slow corner (ss_100C_1v60) unless a column says otherwise; a dash
+means the stage did not produce that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - stand-in, first
+     - before c240071
+     - placed
+     - -0.23
+     - -0.92
+     - --
+     - --
+     - --
+     - 47% placed
+     - floorplan-first
+   * - stand-in, second
+     - before c240071
+     - placed
+     - +0.342
+     - 0
+     - --
+     - --
+     - --
+     - 47% placed
+     - floorplan-first
+   * - synthesis, L = 3 and 4
+     - c240071
+     - synthesized
+     - estimate met
+     - --
+     - --
+     - --
+     - --
+     - 26,591 / 28,343 cells
+     - synth-lanes
+   * - trial, L = 4
+     - c240071
+     - failed at the first constraint check
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 28,727 cells
+     - place-reset-sync
+   * - L = 4
+     - 0547c46
+     - placed
+     - +0.110 (func)
+     - 0
+     - --
+     - --
+     - --
+     - 405,072 um2 cells, 48% placed
+     - place-l4
+   * - mutants
+     - c18cf37
+     - bench
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 24 of 30 caught
+     - mutants-first
