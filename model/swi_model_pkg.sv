@@ -266,61 +266,6 @@ package swi_model_pkg;
     endfunction
   endclass
 
-  // Counters as the register file keeps them
-  class swi_counters;
-    int rows_dropped;
-    int rows_malformed;
-    int rows_discarded;
-    int records_dropped;
-    int clusters_lost;
-    int walls_lost;
-    int frames;
-
-    function new();
-      clear_all();
-    endfunction
-
-    function void clear_all();
-      rows_dropped = 0;
-      rows_malformed = 0;
-      rows_discarded = 0;
-      records_dropped = 0;
-      clusters_lost = 0;
-      walls_lost = 0;
-      frames = 0;
-    endfunction
-
-    static function int add_saturating(int value, int amount);
-      return saturate(value + amount, 0, 65535);
-    endfunction
-
-    function bit [31:0] read(int address);
-      case (address & 'h3FFC)
-        ADDR_ROWS_DROPPED: return 32'(rows_dropped);
-        ADDR_ROWS_MALFORMED: return 32'(rows_malformed);
-        ADDR_ROWS_DISCARDED: return 32'(rows_discarded);
-        ADDR_RECORDS_DROPPED: return 32'(records_dropped);
-        ADDR_CLUSTERS_LOST: return 32'(clusters_lost);
-        ADDR_WALLS_LOST: return 32'(walls_lost);
-        ADDR_FRAMES: return 32'(frames & 'hFFFF);
-        default: return 0;
-      endcase
-    endfunction
-
-    function void clear(int address);
-      case (address & 'h3FFC)
-        ADDR_ROWS_DROPPED: rows_dropped = 0;
-        ADDR_ROWS_MALFORMED: rows_malformed = 0;
-        ADDR_ROWS_DISCARDED: rows_discarded = 0;
-        ADDR_RECORDS_DROPPED: records_dropped = 0;
-        ADDR_CLUSTERS_LOST: clusters_lost = 0;
-        ADDR_WALLS_LOST: walls_lost = 0;
-        ADDR_FRAMES: frames = 0;
-        default: ;
-      endcase
-    endfunction
-  endclass
-
   // Edge tracker
   class swi_tracker_model;
     int centre[VIEWS];
@@ -414,7 +359,7 @@ package swi_model_pkg;
     for (int view = 0; view < VIEWS; view++) begin
       for (int j = 0; j < VIEW_BINS; j++) begin
         rom_value = (j >= 100) ? sine_rom(j - 100) : sine_rom(99 - j);
-        offset = (radius[view] * rom_value + 32768) >>> 16;
+        offset = (saturate(radius[view], 0, 16 * RADIUS_LIMIT) * rom_value + 32768) >>> 16;
         x = (j >= 100) ? centre[view] + offset : centre[view] - offset;
         x = saturate(x, 0, X_MAX);
         index = x >> 4;
@@ -593,15 +538,6 @@ package swi_model_pkg;
       word[12:8] = 5'(d12);
       word[20:16] = 5'(d20);
       return word;
-    endfunction
-
-    function int largest_accumulator();
-      int largest;
-      largest = 0;
-      foreach (accumulator[seam, offset])
-        if (accumulator[seam][offset] > largest)
-          largest = accumulator[seam][offset];
-      return largest;
     endfunction
   endclass
 
@@ -852,7 +788,6 @@ package swi_model_pkg;
     int rows_malformed;
     int rows_discarded;
     int frames_ended;
-    int good_rows;
 
     function new();
       frame = 0;
@@ -869,7 +804,6 @@ package swi_model_pkg;
       rows_malformed = 0;
       rows_discarded = 0;
       frames_ended = 0;
-      good_rows = 0;
     endfunction
 
     function void push(event_kind_t kind);
@@ -893,7 +827,6 @@ package swi_model_pkg;
     function void end_row(bit good);
       if (good) begin
         push(EVENT_ROW);
-        good_rows++;
       end else begin
         rows_malformed++;
         frame_malformed = 1'b1;
