@@ -24,7 +24,7 @@ s_pix_tready       out   1      pix_clk     east   High whenever the pixel domai
 m_row_tdata        out   32     pix_clk     east   Bins 4k to 4k+3, bin 4k+i in bits 8i+7:8i
 m_row_tvalid       out   1      pix_clk     east
 m_row_tlast        out   1      pix_clk     east   Beat 127 of a row, and the closing beat
-m_row_tuser        out   1      pix_clk     east   Beat 0 of the first row sent of a frame
+m_row_tuser        out   1      pix_clk     east   Beat 0 of the first row sent of a frame, and the closing beat
 m_row_tready       in    1      pix_clk     east
 m_def_tdata        out   32     pix_clk     east   Record or summary
 m_def_tvalid       out   1      pix_clk     east
@@ -63,8 +63,9 @@ m_row_tuser marks beat 0 of the first row sent of each frame. A row whose
 first beat has been sent is always finished. Rows that the block cannot keep
 while m_row is held off are dropped whole and counted in ROWS_DROPPED. After
 every pixel-domain reset the first beat on m_row is a closing beat (tlast 1,
-tuser 0, tdata 0), which the receiver discards together with any other packet
-that is not 128 beats long.
+tuser 1, tdata 0). The receiver keeps a row packet only if it has exactly 128
+beats and no tuser after its first beat, so it discards the closing beat and
+any row that a reset cut, even one cut after 127 beats.
 
 Defect stream
 ~~~~~~~~~~~~~
@@ -118,7 +119,7 @@ Address       Name               Access  Reset         Fields
 0x040         VIEW0_STATE        RO      from INIT     [13:0] centre, [27:16] radius, [31] walls lost in the last good row
 0x044         VIEW1_STATE        RO      from INIT     as VIEW0_STATE
 0x048         VIEW2_STATE        RO      from INIT     as VIEW0_STATE
-0x050         STITCH_STATE       RO      from DEFAULT  [4:0] d01, [12:8] d12, [20:16] d20 in use
+0x050         STITCH_STATE       RO      0             [4:0] d01, [12:8] d12, [20:16] d20 in use
 0x060         ROWS_DROPPED       RC      0             [15:0] rows dropped for lack of a buffer, saturating
 0x064         ROWS_MALFORMED     RC      0             [15:0] short, long and cut rows, saturating
 0x068         ROWS_DISCARDED     RC      0             [15:0] rows discarded while waiting for a start of frame
@@ -132,7 +133,8 @@ Address       Name               Access  Reset         Fields
 RC registers are read-only, and any write to one clears it (the write data
 is ignored and PSLVERR stays low). A write of VIEWv_INIT also arms the load
 of view v's tracker state at the next good row end. STITCH_STATE's reset value
-is the reset value of STITCH_DEFAULT, all offsets zero.
+is zero; the first row stitched after a reset or frame end loads
+STITCH_DEFAULT as it stands then.
 
 Model-map window
 ~~~~~~~~~~~~~~~~
@@ -159,7 +161,7 @@ Summary with no entry free                  It waits in a holding register; late
 Row buffer still being sent when a          The new row is dropped whole and counted; the row being sent finishes.
 row must be remapped
 Register write and the logic that uses it   Tracker registers take effect at the next row end, STITCH_DEFAULT at the
-                                            next frame end, COMPARE_K and windows from a beat that is free; the
+                                            first row of the next frame, COMPARE_K from a beat that is free; the
                                             order against the row in flight is free.
 Write of an RC register and an increment    The clear wins: the counter reads zero afterwards.
 in the same cycle

@@ -289,9 +289,10 @@ least total ACC01(d01) + ACC12(d12) + ACC20(d20). Ties go to the least
 result does not depend on the order of the search. The accumulators are then
 cleared. The offsets of band b thus apply from the first row of band b+1.
 
-At a frame end the accumulators are cleared and the offsets return to the
-firmware defaults d01 = STITCH_DEFAULT.d01 and d20 = STITCH_DEFAULT.d20 (d12 =
--(d01 + d20)), which band 0 of the next frame uses. The defaults are each
+At a frame end the accumulators are cleared, and the first row stitched after
+a frame end or a reset takes the firmware defaults d01 = STITCH_DEFAULT.d01 and
+d20 = STITCH_DEFAULT.d20 (d12 = -(d01 + d20)), as the register stands when that
+row starts, so band 0 of every frame, the first frame included, uses them. The defaults are each
 saturated to -8 to +8. A pair whose d12 lies outside that range still blends
 correctly, because only e_1 and e_2 index the views, and STITCH_STATE then
 shows d12 modulo 32 (the pair -8, -8 reads as 0x10).
@@ -303,8 +304,10 @@ Beat k of a row carries output bins 4k to 4k+3, bin 4k+i in bits 8i+7 to 8i.
 m_row_tlast is set on beat 127. m_row_tuser is set on beat 0 of the first row
 sent of each frame, which is row 0 unless that row was dropped. After every
 pixel-domain reset the first m_row beat is a single closing beat with tlast
-high, tuser low and tdata zero; it ends a row packet that the reset may have
-cut, and a receiver discards every row packet that is not 128 beats long.
+and tuser high and tdata zero; it ends a row packet that the reset may have
+cut. A receiver keeps a row packet only if it has exactly 128 beats and no
+tuser after its first beat, so the closing beat never completes a row, even
+one that the reset cut after 127 beats.
 
 Comparator (swi_compare)
 ------------------------

@@ -713,8 +713,8 @@ module biarritz_swi #(
 
   // shared macro ports are never claimed twice in one cycle
   for (genvar i = 0; i < 2; i++) begin : g_port_check
-    assert property (@(posedge pix_clk) pix_lb_we[i] |-> !remap_lb_p0_en[i]);
-    assert property (@(posedge pix_clk) remap_rb_we[i] |-> !stitch_rb_p0_en[i]);
+    assert property (@(posedge pix_clk) disable iff (!rst_n) pix_lb_we[i] |-> !remap_lb_p0_en[i]);
+    assert property (@(posedge pix_clk) disable iff (!rst_n) remap_rb_we[i] |-> !stitch_rb_p0_en[i]);
   end
 
 endmodule

@@ -182,6 +182,6 @@ module swi_apb (
   end
 
   // PREADY lasts one cycle
-  assert property (@(posedge pclk) apb_pready |=> !apb_pready);
+  assert property (@(posedge pclk) disable iff (!rst_n) apb_pready |=> !apb_pready);
 
 endmodule

@@ -248,6 +248,6 @@ module swi_pix_in (
   end
 
   // a row that ends with a cut is the new frame's one-beat row 0
-  assert property (@(posedge clk) cut && row_end |-> !row_good);
+  assert property (@(posedge clk) disable iff (!rst_n) cut && row_end |-> !row_good);
 
 endmodule

@@ -61,7 +61,8 @@ module swi_row_out (
     end
   end
 
-  // closing beat after reset
+  // closing beat after reset, with tuser and tlast both set so that it can
+  // never complete a 128-beat row that the reset cut
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       closing_pending <= 1'b1;
@@ -72,7 +73,7 @@ module swi_row_out (
 
   // port skid buffer
   assign skid_valid = closing_pending || count != 4'd0;
-  assign skid_data = closing_pending ? {1'b0, 1'b1, 32'd0} : entry[read_pointer];
+  assign skid_data = closing_pending ? {1'b1, 1'b1, 32'd0} : entry[read_pointer];
 
   swi_skid #(
     .WIDTH(34)

@@ -256,18 +256,18 @@ module swi_sequencer (
   end
 
   // tracker loop: first remap read at most 14 cycles after the row's last beat
-  assert property (@(posedge clk) first_read |-> loop_cycles <= 5'(LOOP_LIMIT))
+  assert property (@(posedge clk) disable iff (!rst_n) first_read |-> loop_cycles <= 5'(LOOP_LIMIT))
     else $error("first remap read %0d cycles after the row's last beat", $sampled(loop_cycles));
 
   // queue bounds: two rows at most, each followed by one event, and the head
-  assert property (@(posedge clk) pushes != 2'd0 |-> count + {2'd0, pushes} <= 4'(DEPTH) + {3'd0, pop})
+  assert property (@(posedge clk) disable iff (!rst_n) pushes != 2'd0 |-> count + {2'd0, pushes} <= 4'(DEPTH) + {3'd0, pop})
     else $error("command queue overflow");
 
   // updates come only for rows already ended
-  assert property (@(posedge clk) update_done |-> updates_owed != 3'd0);
+  assert property (@(posedge clk) disable iff (!rst_n) update_done |-> updates_owed != 3'd0);
 
   // a row is released only after it was remapped
-  assert property (@(posedge clk) rb_release[0] |-> rb_full[0]);
-  assert property (@(posedge clk) rb_release[1] |-> rb_full[1]);
+  assert property (@(posedge clk) disable iff (!rst_n) rb_release[0] |-> rb_full[0]);
+  assert property (@(posedge clk) disable iff (!rst_n) rb_release[1] |-> rb_full[1]);
 
 endmodule

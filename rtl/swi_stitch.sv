@@ -222,7 +222,14 @@ module swi_stitch (
   end
 
   // offsets and frame state
+  // The first row after a reset or a frame end takes the defaults as they
+  // stand when it is popped, so a STITCH_DEFAULT written between frames
+  // applies to the next frame.
   logic sad_go;
+  logic defaults_pending;
+  logic defaults_load;
+
+  assign defaults_load = defaults_pending & cmd_ready & cmd_is_row;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -230,14 +237,18 @@ module swi_stitch (
       d12 <= '0;
       d20 <= '0;
       first_row <= 1'b1;
+      defaults_pending <= 1'b1;
       rows_added <= 1'b0;
     end else begin
       if (frame_close) begin
+        first_row <= 1'b1;
+        defaults_pending <= 1'b1;
+        rows_added <= 1'b0;
+      end else if (defaults_load) begin
         d01 <= d01_default;
         d20 <= d20_default;
         d12 <= -(d01_default + d20_default);
-        first_row <= 1'b1;
-        rows_added <= 1'b0;
+        defaults_pending <= 1'b0;
       end else if (search_done) begin
         d01 <= best_d01;
         d20 <= best_d20;
@@ -699,26 +710,26 @@ module swi_stitch (
   assign sc_last = out_last;
 
   // invariants
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     (state inside {LOAD, WAIT_COMPARE, SEND}) |-> rb_full[row_buffer])
     else $error("row buffer released while the stitcher reads it");
 
-  assert property (@(posedge clk) (state == LOAD) |-> !sad_active)
+  assert property (@(posedge clk) disable iff (!rst_n) (state == LOAD) |-> !sad_active)
     else $error("seam flops loaded during the SADs");
 
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     stage_2_valid && !stage_2_event && stage_2_beat == 7'd84 |-> !(sad_active && sad_phase == 2'd0))
     else $error("view 2 window not ready for beat 84");
 
-  assert property (@(posedge clk) stage_2_valid && !stage_2_event && stage_2_beat == 7'd126 |-> !sad_active)
+  assert property (@(posedge clk) disable iff (!rst_n) stage_2_valid && !stage_2_event && stage_2_beat == 7'd126 |-> !sad_active)
     else $error("view 0 head still turning at beat 126");
 
-  assert property (@(posedge clk)
-    frame_close |-> ($signed(d01_default) <= 5'sd8) && ($signed(d01_default) >= -5'sd8))
+  assert property (@(posedge clk) disable iff (!rst_n)
+    defaults_load |-> ($signed(d01_default) <= 5'sd8) && ($signed(d01_default) >= -5'sd8))
     else $error("d01 default outside -8..8");
 
-  assert property (@(posedge clk)
-    frame_close |-> ($signed(d20_default) <= 5'sd8) && ($signed(d20_default) >= -5'sd8))
+  assert property (@(posedge clk) disable iff (!rst_n)
+    defaults_load |-> ($signed(d20_default) <= 5'sd8) && ($signed(d20_default) >= -5'sd8))
     else $error("d20 default outside -8..8");
 
 endmodule

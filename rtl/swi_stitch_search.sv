@@ -253,16 +253,16 @@ module swi_stitch_search (
   assign best_d20 = best[4:0] - 5'd8;
 
   // invariants
-  assert property (@(posedge clk) sad_valid |-> !running)
+  assert property (@(posedge clk) disable iff (!rst_n) sad_valid |-> !running)
     else $error("seam sums added during a search");
 
-  assert property (@(posedge clk) start |-> !running && !fresh && row_steps == 6'd0)
+  assert property (@(posedge clk) disable iff (!rst_n) start |-> !running && !fresh && row_steps == 6'd0)
     else $error("search started while busy, on cleared sums or within a row");
 
-  assert property (@(posedge clk) sad_valid |-> 17'(fresh ? 16'd0 : head_value) + 17'(sad) <= 17'hffff)
+  assert property (@(posedge clk) disable iff (!rst_n) sad_valid |-> 17'(fresh ? 16'd0 : head_value) + 17'(sad) <= 17'hffff)
     else $error("band sum overflows");
 
-  assert property (@(posedge clk) done |-> !best[FullKey-1])
+  assert property (@(posedge clk) disable iff (!rst_n) done |-> !best[FullKey-1])
     else $error("search found no valid offsets");
 
 endmodule
