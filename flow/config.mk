@@ -75,7 +75,7 @@ export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/scan_enable_check.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_report.tcl
 export SCAN_CHAINS_PIX = 7
 export SCAN_ENABLE_FANOUT = 64
-export FLOW_REPORTS = $(PROJECT_ROOT)/build/flow/reports
+export FLOW_REPORTS = $(WORK_HOME)/reports
 
 # Routing
 export MIN_ROUTING_LAYER = met1

@@ -180,18 +180,27 @@ if { [dict exists $domains pclk] } {
   utl::error FLW 952 "No scan flops on pclk."
 }
 
-# A chain that would end on a first stage starts with it instead; both ends
-# lie near the north edge, so the wire stays short.
+# Chain ends
+# A chain ends on a flop with a reset that is no synchronizer's first stage,
+# so that its scan output is known once reset has acted in functional mode.
+# The nearest such flop to the end of the order moves there.
+proc has_reset { inst } {
+  expr { [$inst findITerm RESET_B] != "NULL" || [$inst findITerm SET_B] != "NULL" }
+}
+
 set chains [lmap chain $chains {
-  set turns 0
-  while { [lsearch -exact $first_stages [lindex $chain end]] >= 0 && $turns < [llength $chain] } {
-    set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
-    incr turns
+  set edge [[[clock_pin [lindex $chain end]] getMTerm] getName]
+  for { set position [expr { [llength $chain] - 1 }] } { $position >= 0 } { incr position -1 } {
+    set inst [lindex $chain $position]
+    if { [has_reset $inst] && [lsearch -exact $first_stages $inst] < 0
+         && [[[clock_pin $inst] getMTerm] getName] == $edge } {
+      break
+    }
   }
-  if { $turns == [llength $chain] } {
-    utl::error FLW 954 "Every flop of a chain is a synchronizer's first stage."
+  if { $position < 0 } {
+    utl::error FLW 954 "No flop of a chain can end it: none has a reset outside a synchronizer's first stage."
   }
-  set chain
+  concat [lreplace $chain $position $position] [list [lindex $chain $position]]
 }]
 
 # Stitching
