@@ -184,3 +184,71 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Scan shift and four-state reset simulations
+include tools/xsim.mk
+
+SCAN_SIM := $(BUILD)/scan-sim
+SCAN_SIM_DEF ?= $(RESULTS)/3_place.def
+SCAN_SIM_DEF_NETLIST := $(SCAN_SIM)/$(basename $(notdir $(SCAN_SIM_DEF))).v
+SCAN_SIM_NETLIST ?= $(SCAN_SIM_DEF_NETLIST)
+SCAN_SIM_CHAINS ?= $(FLOW_REPORTS)/scan_chains.txt
+SCAN_SIM_RUN := $(SCAN_SIM)/$(basename $(notdir $(SCAN_SIM_NETLIST)))
+
+# Netlist of a layout
+$(SCAN_SIM_DEF_NETLIST): $(SCAN_SIM_DEF) scripts/def_netlist.tcl | $(KIT_FILES)
+	mkdir -p $(@D)
+	DEF_FILE=$(SCAN_SIM_DEF) NETLIST_FILE=$@.tmp \
+	  LEF_FILES="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(CHECK_LEFS)" \
+	  openroad -no_splash -threads 2 -exit scripts/def_netlist.tcl > $(basename $@).log 2>&1 \
+	  || { tail -20 $(basename $@).log; exit 1; }
+	mv $@.tmp $@
+
+.PHONY: scan-sim scan-sim-fails
+scan-sim: $(SCAN_SIM_NETLIST) $(SCAN_SIM_CHAINS)
+	@$(call scan_shift,$(SCAN_SIM_RUN),$(SCAN_SIM_NETLIST),$(SCAN_SIM_CHAINS)); \
+	test $$verdict = pass
+
+# The simulation must fail on a copy of the netlist with one chain cut, and on
+# one with two chains crossed, where every chain still ends at a scan output.
+SCAN_CUT := 3:617
+SCAN_SWAP := 1:400 2:900
+
+scan-sim-fails: $(SCAN_SIM_NETLIST) $(SCAN_SIM_CHAINS)
+	python3 scripts/scan_chains.py break --netlist $(SCAN_SIM_NETLIST) --out $(SCAN_SIM)/cut.v --cut $(SCAN_CUT)
+	python3 scripts/scan_chains.py break --netlist $(SCAN_SIM_NETLIST) --out $(SCAN_SIM)/swap.v --swap $(SCAN_SWAP)
+	@$(call scan_shift,$(SCAN_SIM)/cut,$(SCAN_SIM)/cut.v,$(SCAN_SIM_CHAINS)); \
+	test $$verdict = FAIL; \
+	test "$$(grep -o '^SCAN chain [0-9] FAIL' $(SCAN_SIM)/cut/sim.log)" = "SCAN chain 3 FAIL"
+	@$(call scan_shift,$(SCAN_SIM)/swap,$(SCAN_SIM)/swap.v,$(SCAN_SIM_CHAINS)); \
+	test $$verdict = FAIL; \
+	test "$$(grep -o '^SCAN chain [0-9] FAIL' $(SCAN_SIM)/swap/sim.log | tr '\n' ' ')" = "SCAN chain 1 FAIL SCAN chain 2 FAIL "
+	@echo "The scan shift simulation failed on the cut and on the crossed chains, as it must."
+
+XSIM := $(BUILD)/xsim
+XSIM_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+XSIM_NETLIST ?= $(SYNTH_NETLIST)
+
+.PHONY: xsim xsim-fails
+xsim: $(XSIM_NETLIST)
+	@passed=0; failed=0; \
+	$(call reset_x,$(XSIM)/rtl,$(XSIM_RTL),RTL); \
+	if [ $$verdict = pass ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	$(call reset_x,$(XSIM)/netlist,$(XSIM_NETLIST),netlist $(XSIM_NETLIST)); \
+	if [ $$verdict = pass ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "xsim: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The check must fail on the RTL without the reset of the skid buffer's output
+# data, which leaves m_def_tlast unknown until the first m_def beat.
+XSIM_RESET_REMOVED := tests/cases/reset_removed/swi_skid.patch
+
+xsim-fails:
+	rm -rf $(XSIM)/reset_removed
+	mkdir -p $(XSIM)/reset_removed
+	cp -r rtl $(XSIM)/reset_removed/
+	patch --forward --batch -p1 -d $(XSIM)/reset_removed -i $(abspath $(XSIM_RESET_REMOVED))
+	@$(call reset_x,$(XSIM)/reset_removed,$(addprefix $(XSIM)/reset_removed/,$(XSIM_RTL)),RTL without one reset); \
+	test $$verdict = FAIL; \
+	grep -q '^XSIM unknown .*m_def_tlast=x' $(XSIM)/reset_removed/sim.log
+	@echo "The reset check failed on the RTL without the skid buffer's data reset, as it must."
