@@ -26,46 +26,46 @@ First review
      - serious
      - A row whose first beat has left is always finished. Row n+2 is
        dropped whole and counted; its tracker update still runs.
-     - PENDING
+     - bench run test=row_stall (m_row held low from beat 40 for 700 cycles: every sent row complete, ROWS_DROPPED equals the rows missing)
    * - R2
      - A full record FIFO also drops the summary, so frame f's records run
        into frame f+1's packet.
      - serious
      - Records need two free entries and a summary one; a summary with no
        room waits in a holding register.
-     - PENDING
+     - bench run test=def_stall (FIFO full, the summary takes the last entry, later frames merge into the held summary)
    * - R3
      - pix_rst_n in mid-frame leaves an m_def packet open, and m_def has no
        tuser to resynchronize on.
      - serious
      - After every pixel-domain reset m_def first sends an aborted summary
        with tlast.
-     - PENDING
+     - bench run test=pix_reset (reset in mid-row after records have left: aborted summary first, next frame in its own packet)
    * - R4
      - Independent seam offsets of +2, +2 and 0 give rows of 508 bins or a
        4-bin jump at the third seam.
      - serious
      - The three offsets are chosen together with d01 + d12 + d20 = 0.
-     - PENDING
+     - bench run test=stitch (rotated and stretched views, chosen offsets sum to zero and match the model and STITCH_STATE)
    * - R5
      - Asynchronous assertion of pix_rst_n during a model-map write moves
        the address inside its setup window and writes another word.
      - moderate
      - No flop that drives a model map's port 0 is reset asynchronously.
-     - PENDING
+     - reset table in the specification (Clocks and resets); bench run test=pix_reset (reset during the map load, whole map read back)
    * - R6
      - An access cut by pix_rst_n can end with PSLVERR after its map write
        took effect.
      - moderate
      - The specification allows either outcome for an access in flight; only
        accesses that start after pclk has seen the reset have no effect.
-     - PENDING
+     - bench runs test=pix_reset and test=apb_reset (each reset alone, an APB access and a pixel beat in the first cycle after it ends)
    * - R7
      - A fifth lane brings no speed, because the row buffer takes one word a
        cycle and the line buffer gives eight pixels.
      - moderate
      - L is 3 or 4, set from the first synthesis.
-     - PENDING
+     - run record synth-lanes (cells at L = 3 and L = 4) and the workload run's row_cycles
    * - R8
      - N and FN orientations cannot turn port 1 towards a reader south of
        the macro, so a line buffer read on both ports would get one word a
@@ -73,14 +73,14 @@ First review
      - moderate
      - S and FS are allowed; buffers read on both ports keep flop channels
        on both faces and equal register stages.
-     - PENDING
+     - run record place-l4 (orientations, layout picture, placed timing of both read paths of each line buffer)
    * - R9
      - The placed utilization counts taps and repair buffers and reads about
        46.5% where the freeze figure is 45%.
      - moderate
      - The freeze figure counts synthesized cells with scan; CI holds the
        frozen outline.
-     - PENDING
+     - make check-floorplan-fails in CI (fails on a square core); placed utilization recorded apart in run record place-l4
 
 Second reading
 --------------
@@ -104,14 +104,14 @@ Second reading
      - The pixel half and the map's select and write-enable flops take the
        synchronized-assertion reset; the APB half's held address, data and
        direction have no reset and stay stable until the acknowledge falls.
-     - PENDING
+     - bench run test=pix_reset (reset during a map load) and test=apb_reset (presetn cuts a map write: old or new word, nothing else)
    * - C2
      - A map write that waits one cycle meets the comparator reading the
        same word again in the next cycle (a stalled beat, or the second beat
        of a word).
      - moderate
      - The comparator reads each word once a row and keeps it in flops.
-     - PENDING
+     - bench run test=map_collide (writes to the words the comparator is about to read, with the m_row release swept cycle by cycle)
    * - C3
      - Views of 192 bins do not reach the cross-fade windows once a seam
        offset passes 4 (d01 = +8, d12 = -8 leaves bins 165 to 168 without
@@ -119,25 +119,26 @@ Second reading
      - serious
      - 200 bins a view (600 a row, the stated 600/L cycles); view 0 fixed,
        views 1 and 2 shifted by d01 and -d20.
-     - PENDING
+     - bench run test=stitch (defaults of +8 and -8, and a rotation that chooses (8, -8, 0))
    * - C4
      - A dropped first or last row of a frame loses the frame boundary:
        tuser is not sent, or the clusterer never sees the frame end.
      - moderate
      - tuser marks the first row sent of a frame; the frame and band events
        of dropped rows reach the stitcher and clusterer in row order.
-     - PENDING
+     - bench run test=row_stall (row 127 of one frame and row 0 of the next dropped: tuser on the first row sent, summary sent)
    * - C5
      - During a long m_def stall a second waiting summary finds the holding
        register full and one summary is lost.
      - moderate
      - Later summaries merge into the waiting one, which counts the frames
        it covers.
-     - PENDING
+     - bench run test=def_stall (four frame ends merge into one held summary)
    * - C6
      - pix_rst_n in mid-row leaves an m_row packet open, so the next frame's
        first row joins the broken one.
      - moderate
      - After every pixel-domain reset m_row first sends a closing beat with
-       tlast; the receiver discards every packet that is not 128 beats long.
-     - PENDING
+       tlast and tuser; the receiver keeps only packets of 128 beats with no
+       tuser after the first, so a row cut after 127 beats is not completed.
+     - bench run test=pix_reset (closing beat first after the reset)
