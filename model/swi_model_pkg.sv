@@ -378,6 +378,7 @@ package swi_model_pkg;
     int d12;
     int d20;
     int rows_added;
+    bit defaults_pending;
 
     function new();
       reset();
@@ -388,6 +389,7 @@ package swi_model_pkg;
       d01 = 0;
       d12 = 0;
       d20 = 0;
+      defaults_pending = 1'b1;
     endfunction
 
     function void clear();
@@ -402,6 +404,17 @@ package swi_model_pkg;
       d12 = other.d12;
       d20 = other.d20;
       rows_added = other.rows_added;
+      defaults_pending = other.defaults_pending;
+    endfunction
+
+    // The first row stitched after a reset or a frame end takes STITCH_DEFAULT as it stands then
+    function void start_row(int default_d01, int default_d20);
+      if (!defaults_pending)
+        return;
+      d01 = default_d01;
+      d20 = default_d20;
+      d12 = -(default_d01 + default_d20);
+      defaults_pending = 1'b0;
     endfunction
 
     static function int blend(int a, int b, int position);
@@ -524,11 +537,9 @@ package swi_model_pkg;
       end
     endfunction
 
-    function void frame_end(int default_d01, int default_d20);
+    function void frame_end();
       clear();
-      d01 = default_d01;
-      d20 = default_d20;
-      d12 = -(default_d01 + default_d20);
+      defaults_pending = 1'b1;
     endfunction
 
     function bit [31:0] state_word();
@@ -763,8 +774,6 @@ package swi_model_pkg;
     bit malformed;
     pixel_row_t pixels;
     remap_row_t remapped;
-    int default_d01;
-    int default_d20;
     int compare_k;
     int end_cycle;
   endclass

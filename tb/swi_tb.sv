@@ -186,9 +186,16 @@ module swi_tb;
   always @(posedge pclk)
     pclk_cycle <= pclk_cycle + 1;
 
-  // Back-pressure
+  // Back-pressure; row_stop_beats holds m_row off once that many beats of a packet have been taken
+  int row_stop_beats;
+  int row_port_beats;
+
   always @(posedge pix_clk) begin
-    if (row_ready_low)
+    if (pix_rst_n !== 1'b1)
+      row_port_beats = 0;
+    else if (m_row_tvalid === 1'b1 && m_row_tready)
+      row_port_beats = (m_row_tlast === 1'b1) ? 0 : row_port_beats + 1;
+    if (row_ready_low || (row_stop_beats > 0 && row_port_beats >= row_stop_beats))
       m_row_tready <= 1'b0;
     else if (row_ready_random > 0)
       m_row_tready <= ($urandom_range(99) >= row_ready_random);
@@ -218,10 +225,6 @@ module swi_tb;
           walls_lost_total += lost;
           remap_row(item.pixels, tracker.centre, tracker.radius, item.remapped);
           item.compare_k = int'(regs.compare_k);
-        end
-        EVENT_FRAME_END: begin
-          item.default_d01 = regs.default_d01;
-          item.default_d20 = regs.default_d20;
         end
         default: ;
       endcase
@@ -284,6 +287,7 @@ module swi_tb;
     entry.compare_k = item.compare_k;
     entry.out = out;
     entry.first_beat = first_beat;
+    entry.input_end = longint'(item.end_cycle);
     entry.cycle = cycle;
     epoch.entries.push_back(entry);
     id.frame = item.frame;
@@ -296,7 +300,7 @@ module swi_tb;
       EVENT_BAND_END:
         stitch.band_end();
       EVENT_FRAME_END: begin
-        stitch.frame_end(item.default_d01, item.default_d20);
+        stitch.frame_end();
         log_frame_end(item);
       end
       default: ;
@@ -324,6 +328,7 @@ module swi_tb;
 
   function automatic void resolve_packet(bit partial);
     swi_row_event item;
+    swi_stitch_model trial;
     out_row_t expected;
     string first_problem;
     string problem;
@@ -343,7 +348,10 @@ module swi_tb;
         pass_event(item);
         continue;
       end
-      stitch.row_output(item.remapped, expected);
+      trial = new();
+      trial.copy_from(stitch);
+      trial.start_row(regs.default_d01, regs.default_d20);
+      trial.row_output(item.remapped, expected);
       matched = 1'b1;
       bad_beat = -1;
       want = '0;
@@ -376,6 +384,7 @@ module swi_tb;
       last_sent_frame = item.frame;
       current_row_frame = item.frame;
       current_row_index = item.row_index;
+      stitch.start_row(regs.default_d01, regs.default_d20);
       if (partial) begin
         info($sformatf("row %0d of frame %0d was cut after %0d beats by the reset", item.row_index, item.frame,
                        packet.size()));
@@ -410,7 +419,7 @@ module swi_tb;
     row_beat_t beat;
     if (expect_closing) begin
       expect_closing = 1'b0;
-      if (!(last === 1'b1 && user === 1'b0 && data === 32'h0))
+      if (!(last === 1'b1 && user === 1'b1 && data === 32'h0))
         fail($sformatf("first m_row beat after reset is not the closing beat (tlast %0b tuser %0b tdata %08h)",
                        last, user, data));
       return;
@@ -600,6 +609,53 @@ module swi_tb;
     if ($isunknown({apb_pslverr, apb_prdata}) && !write)
       fail($sformatf("APB read of %04h returned unknown bits", address));
     #(DRIVE_DELAY_NS);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  // Accesses back to back: each setup phase follows at once the cycle in which the access before it ended
+  task automatic apb_chain(input bit writes[$], input int addresses[$], input bit [31:0] wdata[$],
+                           output apb_result_t results[$]);
+    apb_result_t result;
+    int waits;
+    results.delete();
+    @(posedge pclk);
+    #(DRIVE_DELAY_NS);
+    foreach (addresses[n]) begin
+      result.write = writes[n];
+      result.address = addresses[n];
+      result.wdata = wdata[n];
+      result.aborted = 1'b0;
+      result.first_cycle = cycle;
+      result.first_pclk = pclk_cycle;
+      result.start_time = $realtime;
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = writes[n];
+      apb_paddr = 14'(addresses[n]);
+      apb_pwdata = wdata[n];
+      @(posedge pclk);
+      #(DRIVE_DELAY_NS);
+      apb_penable = 1'b1;
+      waits = 0;
+      forever begin
+        @(posedge pclk);
+        if (apb_pready === 1'b1)
+          break;
+        waits++;
+        if (waits > 400) begin
+          fail($sformatf("APB access to %04h never ended", addresses[n]));
+          break;
+        end
+      end
+      result.rdata = apb_prdata;
+      result.error = apb_pslverr;
+      result.last_cycle = cycle;
+      result.last_pclk = pclk_cycle;
+      result.end_time = $realtime;
+      results.push_back(result);
+      #(DRIVE_DELAY_NS);
+    end
     apb_psel = 1'b0;
     apb_penable = 1'b0;
   endtask
@@ -821,11 +877,12 @@ module swi_tb;
         continue;
       end
       if (pending[n].kind == EVENT_FRAME_END) begin
-        trial.frame_end(pending[n].default_d01, pending[n].default_d20);
+        trial.frame_end();
         continue;
       end
       if (pending[n].kind != EVENT_ROW)
         continue;
+      trial.start_row(regs.default_d01, regs.default_d20);
       trial.row_output(pending[n].remapped, expected);
       want = {expected[3], expected[2], expected[1], expected[0]};
       if (packet[0].data === want) begin
@@ -1028,6 +1085,9 @@ module swi_tb;
     longint release_cycle;
     longint accepted_cycle;
     int frame_before;
+    bit [31:0] cut_old;
+    bit [31:0] cut_new;
+    apb_result_t cut_result;
     scene.add_defect(1, 3, 9, 100.0, 5.0, 10);
     scene.add_defect(1, 5, 6, 300.0, 4.0, 250);
     scene.add_defect(2, 20, 25, 200.0, 6.0, 10);
@@ -1171,7 +1231,134 @@ module swi_tb;
     join
     idle_input(0);
     drain();
+
+    // A reset once exactly 127 beats of a row have left: the closing beat must not complete that row
+    fork
+      send_frame(3, 40);
+      begin
+        wait_row_beat(3, 12, 2);
+        row_stop_beats = 127;
+        forever begin
+          @(posedge pix_clk);
+          if (row_port_beats == 127 && m_row_tready === 1'b0)
+            break;
+        end
+        wait_cycles(3);
+
+        // The reset also cuts a map write while its request waits for the acknowledge
+        cut_old = tb_map[2][300];
+        cut_new = cut_old ^ 32'h0004_0004;
+        fork
+          apb_access(1'b1, ADDR_MODEL_MAP + 2 * 2048 + 4 * 300, cut_new, cut_result);
+          begin
+            forever begin
+              @(posedge pclk);
+              if (apb_penable === 1'b1)
+                break;
+            end
+            @(posedge pclk);
+            #(7.9);
+            info($sformatf("pix_rst_n asserted with %0d beats of a row sent", row_beat_count));
+            if (row_beat_count != 127)
+              fail($sformatf("the stall held m_row after %0d beats, not 127", row_beat_count));
+            source_abort = 1'b1;
+            pix_rst_n = 1'b0;
+            pixel_reset_begin();
+          end
+        join
+      end
+    join
+    idle_input(0);
+    wait_cycles(30);
+    @(posedge pix_clk);
+    #(4.1);
+    pix_rst_n = 1'b1;
+    source_abort = 1'b0;
+    row_stop_beats = 0;
+    wait_cycles(10);
+
+    // STITCH_STATE is zero after the reset, and STITCH_DEFAULT written now applies to the first frame's band 0
+    reg_check(ADDR_STITCH_STATE, 32'h0, "STITCH_STATE after the reset");
+    reg_read(ADDR_MODEL_MAP + 2 * 2048 + 4 * 300, data);
+    if (data !== cut_old && data !== cut_new)
+      fail($sformatf("map write cut while waiting for its acknowledge left %08h, neither %08h nor %08h", data, cut_old,
+                     cut_new));
+    else
+      info($sformatf("map write cut while waiting for its acknowledge %s (PSLVERR %0b)",
+                     (data === cut_new) ? "took effect" : "had no effect", cut_result.error));
+    tb_map[2][300] = data;
+    def_board.writes.push_back('{macro: 2, word: 300, value: data, first_cycle: cut_result.first_cycle,
+                                 last_cycle: cycle});
+    reg_write(ADDR_STITCH_DEFAULT, {19'd0, 5'(-1), 3'd0, 5'(2)});
+    reg_check(ADDR_STITCH_STATE, 32'h0, "STITCH_STATE before the first row");
+    send_frame(4, 20);
+    idle_input(0);
+    drain();
+    check_state("first frame after the reset");
+
+    // A reset in test mode, where the reset pin acts on the flops without its synchronizer
+    test_mode = 1'b1;
+    wait_cycles(4);
+    #(3.3);
+    pix_rst_n = 1'b0;
+    pixel_reset_begin();
+    wait_cycles(6);
+    #(5.1);
+    pix_rst_n = 1'b1;
+    wait_cycles(2);
+    if (s_pix_tready !== 1'b1)
+      fail("s_pix_tready was still low two cycles after pix_rst_n was released in test mode");
+
+    // Leave test mode only once the synchronizer has caught up, or its output would reset the domain again
+    wait_cycles(8);
+    test_mode = 1'b0;
+    send_frame(5, 4);
+    idle_input(0);
+    drain();
     check_map("after the pixel resets");
+  endtask
+
+  // Back-to-back accesses that change direction and address at every access
+  task automatic back_to_back();
+    bit writes[$];
+    int addresses[$];
+    bit [31:0] wdata[$];
+    apb_result_t results[$];
+    bit want_error;
+    bit [31:0] want;
+    writes = '{0, 1, 0, 1, 0, 1, 0, 1, 1, 0, 0, 1, 0, 1, 0};
+    addresses = '{ADDR_ID, ADDR_COMPARE_K, ADDR_VIEW_WINDOW + 8, ADDR_MODEL_MAP + 3 * 2048 + 4 * 500,
+                  ADDR_MODEL_MAP + 3 * 2048 + 4 * 500, ADDR_STITCH_DEFAULT, ADDR_TRACK_THRESHOLD, ADDR_FRAMES,
+                  ADDR_ID, ADDR_FRAMES, 'h004, ADDR_VIEW_INIT + 4, ADDR_COMPARE_K, ADDR_MODEL_MAP + 4 * 3,
+                  ADDR_MODEL_MAP + 4 * 3};
+    wdata = '{32'h0, 32'h0000_0050, 32'h0, tb_map[3][500] ^ 32'h0100_0001, 32'h0, 32'h0000_0301, 32'h0,
+              32'hFFFF_FFFF, 32'h1, 32'h0, 32'h0, 32'h0960_1FF8, 32'h0, tb_map[0][3] ^ 32'h0002_0000, 32'h0};
+    apb_chain(writes, addresses, wdata, results);
+    foreach (results[n]) begin
+      void'(regs.decode(addresses[n], writes[n], want_error));
+      if (results[n].error !== want_error) begin
+        fail($sformatf("back-to-back %s of %04h ended with PSLVERR %0b, expected %0b", writes[n] ? "write" : "read",
+                       addresses[n], results[n].error, want_error));
+        continue;
+      end
+      if (writes[n]) begin
+        if (!want_error)
+          apply_write(results[n]);
+        continue;
+      end
+      if (want_error)
+        continue;
+      if (regs.is_map(addresses[n]))
+        want = tb_map[(addresses[n] - ADDR_MODEL_MAP) >> 11][(addresses[n] >> 2) & 511];
+      else if (regs.is_counter(addresses[n]))
+        want = counter_expected(addresses[n]);
+      else
+        want = regs.read_config(addresses[n]);
+      if (results[n].rdata !== want)
+        fail($sformatf("back-to-back read of %04h returned %08h, expected %08h", addresses[n], results[n].rdata,
+                       want));
+    end
+    reg_write(ADDR_STITCH_DEFAULT, 32'h0);
   endtask
 
   // presetn alone during APB and stream traffic
@@ -1182,6 +1369,7 @@ module swi_tb;
     bit [31:0] new_value;
     int word;
     int macro;
+    real cut_delays[$] = '{9.7, 16.3, 23.9, 31.1, 38.5, 45.7, 53.3};
     scene.add_defect(1, 10, 20, 120.0, 5.0, 10);
     scene.add_defect(1, 60, 70, 380.0, 3.0, 250);
     scene.add_defect(1, 115, 127, 250.0, 6.0, 15);
@@ -1218,6 +1406,36 @@ module swi_tb;
     reg_write(ADDR_FRAMES, 32'hFFFF_FFFF);
     reg_check(ADDR_FRAMES, 32'h0, "FRAMES after a write");
     reg_check('h10 + 1, 32'hA0, "RADIUS_MAX");
+    back_to_back();
+
+    // presetn at several points of a map write, so that it also meets the pixel half in mid-access
+    foreach (cut_delays[n]) begin
+      macro = n % 4;
+      word = 7 * 64 + 20 + n;
+      old_value = tb_map[macro][word];
+      new_value = old_value ^ 32'h0800_0800;
+      fork
+        apb_access(1'b1, ADDR_MODEL_MAP + 2048 * macro + 4 * word, new_value, result);
+        begin
+          forever begin
+            @(posedge pclk);
+            if (apb_penable === 1'b1)
+              break;
+          end
+          #(cut_delays[n]);
+          presetn = 1'b0;
+        end
+      join
+      #(97.1);
+      presetn = 1'b1;
+      reg_read(ADDR_MODEL_MAP + 2048 * macro + 4 * word, data);
+      if (data !== old_value && data !== new_value)
+        fail($sformatf("map write cut by presetn %0.1f ns into its access left %08h, neither %08h nor %08h",
+                       cut_delays[n], data, old_value, new_value));
+      tb_map[macro][word] = data;
+      def_board.writes.push_back('{macro: macro, word: word, value: data, first_cycle: result.first_cycle,
+                                   last_cycle: cycle});
+    end
 
     row_ready_random = 15;
     def_ready_random = 15;
@@ -1314,6 +1532,52 @@ module swi_tb;
     def_ready_random = 0;
   endtask
 
+  // One-beat rows with tlast, one a cycle
+  task automatic send_discarded(input int rows);
+    s_pix_tdata = '0;
+    s_pix_tlast = 1'b1;
+    s_pix_tuser = 1'b0;
+    s_pix_tvalid = 1'b1;
+    repeat (rows) begin
+      @(posedge pix_clk);
+      #(DRIVE_DELAY_NS);
+    end
+    idle_input(0);
+  endtask
+
+  // While no frame is open: ROWS_DISCARDED saturates, then a clear meets a stream of increments. The cycle of the
+  // clear is not known here, so its reading is bounded by the rows counted before and after the access.
+  task automatic discard_burst();
+    apb_result_t result;
+    bit [31:0] data;
+    int before_clear;
+    int after_clear;
+    int low;
+    int high;
+    send_discarded(65540);
+    wait_cycles(8);
+    reg_check(ADDR_ROWS_DISCARDED, counter_expected(ADDR_ROWS_DISCARDED), "ROWS_DISCARDED after 65,540 more");
+    fork
+      send_discarded(3000);
+      begin
+        wait_cycles(1000);
+        before_clear = pix_model.rows_discarded;
+        apb_access(1'b1, ADDR_ROWS_DISCARDED, 32'h0, result);
+        after_clear = pix_model.rows_discarded;
+      end
+    join
+    wait_cycles(8);
+    reg_read(ADDR_ROWS_DISCARDED, data);
+    low = pix_model.rows_discarded - after_clear;
+    high = pix_model.rows_discarded - before_clear + 8;
+    if (result.error || int'(data) < low || int'(data) > high)
+      fail($sformatf("ROWS_DISCARDED cleared during a stream reads %0d, expected %0d to %0d (PSLVERR %0b)", data, low,
+                     high, result.error));
+    else
+      info($sformatf("ROWS_DISCARDED cleared during a stream reads %0d (%0d to %0d)", data, low, high));
+    counter_base[(ADDR_ROWS_DISCARDED - ADDR_ROWS_DROPPED) >> 2] = pix_model.rows_discarded - int'(data);
+  endtask
+
   // Short, long and cut rows, frames shorter and longer than 128 rows, rows before the first frame
   task automatic test_malformed();
     scene.add_defect(1, 2, 8, 150.0, 5.0, 10);
@@ -1322,6 +1586,8 @@ module swi_tb;
     scene.add_defect(4, 120, 127, 60.0, 3.0, 10);
     scene.add_defect(5, 5, 7, 480.0, 6.0, 10);
     learn_and_load();
+    for (int address = ADDR_ROWS_DROPPED; address <= ADDR_CLUSTERS_LOST; address += 4)
+      reg_write(address, 32'h0);
     drops_allowed = 1'b1;
     row_ready_random = 10;
     def_ready_random = 10;
@@ -1347,6 +1613,7 @@ module swi_tb;
     send_frame(4, FRAME_ROWS - 1, 1);
     for (int row = 0; row < 3; row++)
       send_good_row(8, row, 1'b0);
+    discard_burst();
     send_frame(5, 20);
     send_good_row(6, 0, 1'b1);
     idle_input(0);
@@ -1355,6 +1622,29 @@ module swi_tb;
     drain();
     settle_events();
     info($sformatf("row 22 of the first frame was %s", was_dropped(frame_id(1), 22) ? "dropped" : "sent"));
+    reg_write(ADDR_ROWS_DROPPED, 32'h0);
+    reg_write(ADDR_ROWS_MALFORMED, 32'h0);
+
+    // m_row held on a row while 17 frames are cut behind it: their frame ends queue up and share one summary
+    fork
+      begin
+        send_good_row(40, 0, 1'b1);
+        for (int n = 0; n < 17; n++)
+          send_row(41 + n, 0, 1, -1, 1'b1, 2);
+        idle_input(300);
+        send_good_row(60, 0, 1'b1);
+        idle_input(0);
+      end
+      begin
+        wait_row_beat(40, 0, 10);
+        row_ready_low = 1'b1;
+        wait_cycles(500);
+        row_ready_low = 1'b0;
+      end
+    join
+    drain();
+    if (!saturated_summary())
+      fail("no summary counted 15 frames; the frame ends queued behind the stitcher did not merge");
   endtask
 
   // Lost walls, radius clamps, centres at the limits, INIT loads
@@ -1447,6 +1737,21 @@ module swi_tb;
     check_state("threshold 0");
     reg_write(ADDR_WALLS_LOST, 0);
     reg_check(ADDR_WALLS_LOST, 0, "WALLS_LOST after a write");
+
+    // An INIT load on a row whose walls are lost, a window that starts at pixel 0 and one that starts above its end
+    reg_write(ADDR_TRACK_THRESHOLD, 20);
+    scene.views[2].flat = 1'b1;
+    reg_write(ADDR_VIEW_INIT + 8, {4'd0, 12'd1600, 2'd0, 14'd13600});
+    reg_write(ADDR_VIEW_WINDOW, {6'd0, 10'd325, 6'd0, 10'd0});
+    reg_write(ADDR_VIEW_WINDOW + 4, {6'd0, 10'd400, 6'd0, 10'd600});
+    send_frame(9, 3);
+    idle_input(0);
+    drain();
+    settle_events();
+    check_state("INIT load with walls lost, windows from 0 and with start above end");
+    scene.views[2].flat = 1'b0;
+    reg_write(ADDR_VIEW_WINDOW, 32'h0145_0010);
+    reg_write(ADDR_VIEW_WINDOW + 4, 32'h029A_0165);
     reg_write(ADDR_TRACK_THRESHOLD, 32'h20);
     send_frame(8, 3);
     idle_input(0);
@@ -1491,6 +1796,63 @@ module swi_tb;
     if (dropped_before == 0)
       fail("the long stall in frame 1 dropped no row");
     info($sformatf("%0d rows dropped in all, %0d by the first stall", dropped_rows.size(), dropped_before));
+
+    // Short stalls on the last row of short frames, so that the frame end reaches the clusterer together with
+    // the next frame's first row; frames of three and four rows put that row into either bitmap. Even rows carry
+    // a hundred short runs, which slow the clusterer below one row a line period.
+    scene.add_defect(-1, 0, 127, 330.0, 5.0, 250);
+    scene.dots = 1'b1;
+    scene.dot_count = 100;
+    fork
+      begin
+        for (int frame = 0; frame < 4; frame++)
+          send_frame(10 + frame, 3 + frame % 2);
+        send_good_row(10 + 4, 0, 1'b1);
+        send_good_row(10 + 4, 1, 1'b0);
+        send_row(10 + 4, 2, 100, 99, 1'b0, 180);
+        send_good_row(10 + 4, 3, 1'b0);
+        send_good_row(10 + 4, 4, 1'b0);
+        idle_input(0);
+      end
+      begin
+        for (int frame = 0; frame < 4; frame++) begin
+          wait_row_beat(10 + frame, 2 + frame % 2, 100);
+          row_ready_low = 1'b1;
+          wait_cycles(200);
+          row_ready_low = 1'b0;
+        end
+
+        // A malformed row between two sent rows, with the row before it held
+        wait_row_beat(10 + 4, 1, 100);
+        row_ready_low = 1'b1;
+        wait_cycles(450);
+        row_ready_low = 1'b0;
+      end
+    join
+    drain();
+    settle_events();
+
+    // A model map for band 0 on which every even bin fails and every odd bin passes: 256 runs a row keep the
+    // clusterer busy for about a line period, and two rows sent back to back after a stall outrun it
+    scene.dots = 1'b0;
+    reg_write(ADDR_COMPARE_K, 32'hFF);
+    for (int word = 0; word < 64; word++)
+      for (int macro = 0; macro < MAP_MACROS; macro++)
+        map_write(macro, word, (macro % 2 == 0) ? 32'h0000_0000 : 32'hFF80_FF80);
+    fork
+      begin
+        send_frame(20, 6);
+        idle_input(0);
+      end
+      begin
+        wait_row_beat(20, 1, 100);
+        row_ready_low = 1'b1;
+        wait_cycles(200);
+        row_ready_low = 1'b0;
+      end
+    join
+    drain();
+    settle_events();
   endtask
 
   // m_def held off: full FIFO, the last entry for a summary, summaries merged in the holding register
@@ -1508,7 +1870,7 @@ module swi_tb;
     while (summaries_seen < 2)
       @(posedge pix_clk);
 
-    // Then m_def is held while five frames end
+    // Then m_def is held while 19 frames end, more than the 15 that a summary can count
     def_ready_low = 1'b1;
     epoch.stall_start = cycle + 1;
     send_frame(2, 38, 2);
@@ -1516,6 +1878,8 @@ module swi_tb;
     send_frame(4, 10);
     send_row(5, 0, 1, -1, 1'b1, 24);
     send_frame(6, 8);
+    for (int n = 0; n < 14; n++)
+      send_row(20 + n, 0, 1, -1, 1'b1, 40);
     send_row(7, 0, 1, -1, 1'b1, 0);
     idle_input(1500);
     settle_events();
@@ -1533,7 +1897,17 @@ module swi_tb;
         merged = 1'b1;
     if (!merged)
       fail("no summary covering three or more frames arrived; the holding register was not exercised");
+    if (!saturated_summary())
+      fail("no summary counted 15 frames; the merge in the holding register did not saturate");
   endtask
+
+  // Whether a summary counting 15 frames arrived
+  function automatic bit saturated_summary();
+    foreach (epoch.received[n])
+      if (epoch.received[n].last && epoch.received[n].data[19:16] == 4'd15)
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   // Model-map writes meeting the comparator's reads
   task automatic test_map_collide();
@@ -1547,7 +1921,7 @@ module swi_tb;
     original = tb_map;
     fork
       begin
-        send_frame(1, 66);
+        send_frame(1, 80);
         send_good_row(2, 0, 1'b1);
         idle_input(0);
       end
@@ -1618,6 +1992,19 @@ module swi_tb;
         row_ready_low = 1'b0;
         wait_row_beat(1, 62, 20);
         map_write(1, 192 + 10, original[1][192 + 10]);
+
+        // Band 4: writes of the stored value while m_row runs free, each started at a swept distance from the beat
+        // that reads its word, so that some write meets the comparator's read of the same word in one cycle
+        attempt = 0;
+        for (int row = 64; row < 80; row++) begin
+          for (int k = 0; k < 4; k++) begin
+            target = 12 + 15 * k;
+            delay = (attempt * 11) % 30 - 22;
+            wait_row_beat(1, row, 2 * target + delay);
+            map_write(attempt % 4, 256 + target, tb_map[attempt % 4][256 + target]);
+            attempt++;
+          end
+        end
       end
     join
     drain();
@@ -1627,39 +2014,60 @@ module swi_tb;
           reg_check(ADDR_MODEL_MAP + 2048 * m + 4 * w, tb_map[m][w], $sformatf("map %0d word %0d", m, w));
   endtask
 
-  // Seam offsets: a rotated and stretched view, defaults at the extremes, offsets of 8
-  task automatic test_stitch();
-    bit [31:0] state;
-    scene.views[1].texture_shift = 3.0;
-    scene.views[2].texture_shift = -2.0;
-    scene.views[2].texture_scale = 1.02;
-    learn_and_load();
+  // Short rows at the sensor's line period
+  task automatic send_short_rows(input int frame_tag, input int first_row, input int rows, input bit user);
+    for (int row = first_row; row < first_row + rows; row++)
+      send_row(frame_tag, row, 100, 99, user && row == first_row, 180);
+  endtask
 
-    send_frame(1, 32);
+  task automatic settle_and_check(input string when);
     idle_input(0);
     drain();
     settle_events();
-    check_state("after two bands");
+    check_state(when);
+  endtask
+
+  // Seam offsets: a rotated and stretched view, defaults at the extremes, offsets of 8, bands that add no row,
+  // and seams whose totals tie
+  task automatic test_stitch();
+    scene.views[1].texture_shift = 3.0;
+    scene.views[2].texture_shift = -2.0;
+    scene.views[2].texture_scale = 1.02;
+    reg_check(ADDR_STITCH_STATE, 32'h0, "STITCH_STATE after power-on");
+    reg_write(ADDR_STITCH_DEFAULT, {19'd0, 5'(-2), 3'd0, 5'(1)});
+    learn_and_load();
+    reg_check(ADDR_STITCH_STATE, 32'h0, "STITCH_STATE before the first row");
+
+    send_frame(1, 32);
+    settle_and_check("after two bands");
     if (stitch.d01 == 0 && stitch.d12 == 0 && stitch.d20 == 0)
       fail("the rotated views gave all offsets zero; the seam search was not exercised");
     info($sformatf("offsets after two bands: d01 %0d d12 %0d d20 %0d", stitch.d01, stitch.d12, stitch.d20));
 
+    // A band of malformed rows adds nothing, so its band end keeps the offsets. The rows after it have seams
+    // that favour other offsets, but the frame is cut before their band ends.
+    send_short_rows(1, 32, 16, 1'b0);
+    scene.views[1].texture_shift = -8.0;
+    scene.views[2].texture_shift = 0.0;
+    scene.views[2].texture_scale = 1.0;
+    send_frame(1, 8, 48);
+    settle_and_check("after a band of malformed rows");
+
+    // A frame end, then a band of malformed rows: the offsets stay until a row is stitched
     reg_write(ADDR_STITCH_DEFAULT, 32'h0000_100F);
     reg_check(ADDR_STITCH_DEFAULT, 32'h0000_1808, "STITCH_DEFAULT after a write of 15 and -16");
-    send_frame(1, 16, 32);
-    send_frame(2, 6);
-    idle_input(0);
-    drain();
-    settle_events();
-    check_state("defaults 8 and -8");
+    send_short_rows(2, 0, 16, 1'b1);
+    settle_and_check("malformed band 0 after a cut frame");
+    scene.views[1].texture_shift = 3.0;
+    scene.views[2].texture_shift = -2.0;
+    scene.views[2].texture_scale = 1.02;
+    send_frame(2, 6, 16);
+    settle_and_check("defaults 8 and -8");
 
     reg_write(ADDR_STITCH_DEFAULT, 32'h0000_1818);
-    send_frame(2, 12, 6);
+    send_frame(2, 10, 22);
     send_frame(3, 6);
-    idle_input(0);
-    drain();
-    settle_events();
-    check_state("defaults -8 and -8");
+    settle_and_check("defaults -8 and -8");
 
     scene.views[1].texture_shift = -8.0;
     scene.views[2].texture_shift = 0.0;
@@ -1667,11 +2075,31 @@ module swi_tb;
     reg_write(ADDR_STITCH_DEFAULT, 32'h0000_0808);
     send_frame(3, 12, 6);
     send_frame(4, 20);
-    idle_input(0);
-    drain();
-    settle_events();
-    check_state("large rotation");
+    settle_and_check("large rotation");
     info($sformatf("offsets for the large rotation: d01 %0d d12 %0d d20 %0d", stitch.d01, stitch.d12, stitch.d20));
+
+    // Flat views with the tracker state loaded from INIT: every seam total is zero, so the tie-break alone picks
+    // the offsets
+    send_frame(4, 12, 20);
+    for (int v = 0; v < VIEWS; v++)
+      reg_write(ADDR_VIEW_INIT + 4 * v, regs.read_config(ADDR_VIEW_INIT + 4 * v));
+    foreach (scene.views[v])
+      scene.views[v].flat = 1'b1;
+    scene.noise = 0;
+    send_frame(4, 16, 32);
+    settle_and_check("flat views");
+
+    // Faint marks on view 1 near the seam with view 0: many offsets tie, and a tie-break picks among them
+    scene.mark_pixel = '{376, 387};
+    scene.mark_value = '{25, 26};
+    send_frame(4, 16, 48);
+    settle_and_check("marks at pixels 376 and 387");
+    scene.mark_pixel = '{374, 375, 385};
+    scene.mark_value = '{27, 28, 26};
+    send_frame(4, 16, 64);
+    settle_and_check("marks at pixels 374, 375 and 385");
+    scene.mark_pixel.delete();
+    scene.mark_value.delete();
   endtask
 
   initial begin
@@ -1690,6 +2118,8 @@ module swi_tb;
     def_ready_low = 1'b0;
     def_ready_random = 0;
     source_abort = 1'b0;
+    row_stop_beats = 0;
+    row_port_beats = 0;
     drops_allowed = 1'b0;
     drops_allowed_def = 1'b0;
     records_seen = 0;

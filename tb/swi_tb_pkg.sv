@@ -35,6 +35,8 @@ package swi_tb_pkg;
     bit dots;
     int dot_count;
     int dot_frame;
+    int mark_pixel[$];
+    int mark_value[$];
 
     function new();
       views[0] = '{first_wall: 20, last_wall: 321, texture_shift: 0.0, texture_scale: 1.0, flat: 0,
@@ -151,6 +153,8 @@ package swi_tb_pkg;
           pixels[i] = 8'(saturate(value, 0, 255));
         end
       end
+      foreach (mark_pixel[n])
+        pixels[mark_pixel[n]] = 8'(mark_value[n]);
     endfunction
   endclass
 
@@ -231,13 +235,13 @@ package swi_tb_pkg;
     tracker = new();
     tracker.reset(regs);
     stitch = new();
-    stitch.frame_end(regs.default_d01, regs.default_d20);
     learner = new();
     for (int pass = 0; pass < 2; pass++) begin
       for (int row = 0; row < FRAME_ROWS; row++) begin
         clean.row_pixels(1000 + pass, row, pixels);
         lost = tracker.update(pixels, regs);
         remap_row(pixels, tracker.centre, tracker.radius, remapped);
+        stitch.start_row(regs.default_d01, regs.default_d20);
         stitch.row_output(remapped, out);
         stitch.add_row(remapped);
         if ((row % BAND_ROWS) == BAND_ROWS - 1)
@@ -245,7 +249,7 @@ package swi_tb_pkg;
         if (pass == 1)
           learner.add(out, row);
       end
-      stitch.frame_end(regs.default_d01, regs.default_d20);
+      stitch.frame_end();
     end
     learner.build(map);
   endfunction
@@ -265,6 +269,7 @@ package swi_tb_pkg;
     int compare_k;
     out_row_t out;
     int first_beat;
+    longint input_end;
     longint cycle;
   endclass
 
@@ -404,6 +409,11 @@ package swi_tb_pkg;
           word = 64 * band + j;
           low = beat_cycle(epoch, entry.first_beat + 2 * j - lead_beats);
           high = beat_cycle(epoch, entry.first_beat + 2 * j + 1 + lead_beats);
+          // The comparator reads a row's words after the row has come in, and not long after it has left
+          if (high > beat_cycle(epoch, entry.first_beat + OUT_BEATS - 1) + lead_beats)
+            high = beat_cycle(epoch, entry.first_beat + OUT_BEATS - 1) + lead_beats;
+          if (low < entry.input_end)
+            low = entry.input_end;
           word_values(m, word, low, high, values[m][j]);
           if (values[m][j].size() == 0) begin
             note($sformatf("model map word %0d of macro %0d was never written before row %0d of frame %0d used it",
@@ -420,7 +430,8 @@ package swi_tb_pkg;
       end
       combinations = 1;
       foreach (ambiguous_macro[n])
-        combinations *= values[ambiguous_macro[n]][ambiguous_word[n]].size();
+        if (combinations <= 4096)
+          combinations *= values[ambiguous_macro[n]][ambiguous_word[n]].size();
       if (combinations > 4096) begin
         note($sformatf("row %0d of frame %0d: %0d map combinations, too many to enumerate", entry.row_index,
                        entry.frame, combinations));
@@ -478,6 +489,7 @@ package swi_tb_pkg;
       int dropped;
       bit [31:0] want;
       int start;
+      int later;
       bit exact;
       problems = 0;
       dropped_total = 0;
@@ -507,6 +519,15 @@ package swi_tb_pkg;
                            epoch.received[r].cycle, epoch.received[r].data));
         end
         count = int'(epoch.received[r].data[19:16]);
+        // A count of 15 may stand for more frames: those that the later summaries do not cover
+        if (count == 15) begin
+          later = 0;
+          for (int q = r + 1; q < epoch.received.size(); q++)
+            if (epoch.received[q].last)
+              later += int'(epoch.received[q].data[19:16]);
+          if (ends.size() - frame_index - later > count)
+            count = ends.size() - frame_index - later;
+        end
         if (count == 0 || frame_index + count > ends.size()) begin
           problems++;
           if (report)
