@@ -74,9 +74,10 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     end
   end
 
-  // the macro does not define a read of the word that port 0 writes in the same cycle
+  // the macro does not define a read of the word that port 0 writes in the same cycle;
+  // a falling edge at time 0 comes from the start-up values, before any input was taken
   always @(negedge clk1) begin
-    if (port1_meets_write) begin
+    if (port1_meets_write && $time != 0) begin
       $error("%m: port 0 writes and port 1 reads address %0d in one cycle", port1_address);
     end
   end
