@@ -529,6 +529,18 @@ speed. L is set to 3 or 4 from the first synthesis, whichever comes nearer the
 planned 38,000 standard cells. The counts at both values are kept in the run
 records.
 
+RTL freeze
+----------
+
+The RTL was frozen with its state at commit 8824247. Synthesis at L = 4 gives
+28,326 standard cells, 8,784 of them registers, and 403,121.6 um2 of
+standard cells with every flop counted as its scan flop and the clock gates
+included. With 2,091,716.6 um2 of macros at 45% utilization that gives a
+core of 1,922.80 x 2,885.92 um (5.549 mm2, rounded up to whole sites and
+rows) and a die of 1,943.04 x 2,907.68 um (5.650 mm2). The outline is fixed
+from here on. An RTL change after freeze needs a reason from a report, a
+review or a failing test, and its commit gives that reason.
+
 Floorplan
 ---------
 
@@ -542,8 +554,8 @@ design.
 The core area is (standard-cell area + 2,091,717 um2 of macros) / 0.45, as a
 rectangle 1.5 times as tall (north-south) as it is wide, inset 10 um from the
 die on every side. With 0.5 mm2 of standard cells that gives a core of about
-1,959 x 2,939 um. The outline stays provisional, computed by the flow from the
-synthesized area, until RTL freeze fixes it.
+1,959 x 2,939 um. The flow computed the outline from the synthesized area
+until RTL freeze fixed it (see RTL freeze).
 
 The data enters and leaves at the east edge, so the logic sits in the east
 half and the memories are placed by how far their data must travel.
