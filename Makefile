@@ -80,8 +80,10 @@ SDC_INPUTS = $(FLOW_SDC) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 $(eval $(call stamp,floorplan,$(FLOW_FILES) $(KIT_FILES) $(FLOW_NETLIST) $(SDC_INPUTS),$(KIT_FILES) $(FLOW_NETLIST)))
 $(eval $(call stamp,place,$(FLOW_FILES) $(RESULTS)/2_floorplan.odb,$(RESULTS)/2_floorplan.odb))
 $(eval $(call stamp,cts,$(FLOW_FILES) $(RESULTS)/3_place.odb,$(RESULTS)/3_place.odb))
-$(eval $(call stamp,route,$(FLOW_FILES) $(RESULTS)/4_cts.odb,$(RESULTS)/4_cts.odb))
-$(eval $(call stamp,gds,$(FLOW_FILES) $(RESULTS)/5_route.odb,$(RESULTS)/5_route.odb))
+$(eval $(call stamp,grt,$(FLOW_FILES) $(RESULTS)/4_cts.odb,$(RESULTS)/4_cts.odb))
+$(eval $(call stamp,route,$(FLOW_FILES) $(RESULTS)/5_1_grt.odb,$(RESULTS)/5_1_grt.odb))
+$(eval $(call stamp,final,$(FLOW_FILES) $(RESULTS)/5_route.odb,$(RESULTS)/5_route.odb))
+$(eval $(call stamp,gds,$(FLOW_FILES) scripts/gds_pin_shapes.py $(RESULTS)/6_final.def,$(RESULTS)/6_final.def))
 
 # Stock flow
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -106,22 +108,153 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sha
 	$(ORFS) do-place
 	cp $(RESULTS)/3_5_place_dp.def $(RESULTS)/3_place.def
 
-# Later stages, set up but not yet run in this flow
+# Clock trunk and trees, then timing repair against the built tree
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
+	rm -f $(RESULTS)/4_* $(FLOW_REPORTS)/cts_*
 	$(ORFS) do-cts
+	cp $(RESULTS)/4_1_cts.def $(RESULTS)/4_cts.def
 
+# Global routing, repair on its parasitics, antennas
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
+	rm -f $(RESULTS)/5_* $(FLOW_REPORTS)/grt_*
+	$(ORFS) do-5_1_grt
+	grep -h 'GRT-9010\|GRT-9011\|FLW-0990' $(FLOW)/logs/sky130hd/biarritz_swi/base/5_1_grt.log \
+	  > $(FLOW_REPORTS)/grt_summary.txt || true
+
+# Detailed routing and fill cells
+# Markers that the router leaves are counted here and judged by sign-off.
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sha
-	$(ORFS) do-route
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	echo "router_markers $$(grep -c '^violation type' $(FLOW)/reports/sky130hd/biarritz_swi/base/5_route_drc.rpt \
+	  2>/dev/null || true)" > $(FLOW_REPORTS)/route_summary.txt
 
-$(RESULTS)/6_final.gds: $(STAMPS)/gds.sha
+# Final database, DEF, netlist and the flow's own parasitics
+$(RESULTS)/6_final.def: $(STAMPS)/final.sha
+	rm -f $(RESULTS)/6_*
 	$(ORFS) do-finish
 
-.PHONY: floorplan place cts route gds
+# GDS with pin shapes copied onto the drawn metal
+$(RESULTS)/6_final.gds: $(STAMPS)/gds.sha
+	rm -f $(RESULTS)/6_final.gds $(RESULTS)/6_1_merged.gds
+	$(ORFS) do-gds
+	klayout -b -r scripts/gds_pin_shapes.py -rd gds=$@ -rd output=$(RESULTS)/6_final_pins.gds \
+	  > $(FLOW_REPORTS)/gds_pins.txt
+	mv $(RESULTS)/6_final_pins.gds $@
+
+.PHONY: floorplan place cts grt route final gds
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.def
 gds: $(RESULTS)/6_final.gds
+
+# Hand-off views
+# Each corner's parasitics and timing model come from a session of their
+# own, so no corner's delays leak into another's view. The timing models
+# read the functional SDC without its set_driving_cell line, which would
+# otherwise be counted into every arc. The SRAMs have typical views only,
+# so their part of the slow and fast models is an estimate.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(KIT_FILES))
+CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+rc_ss_100C_1v60 := max
+rc_tt_025C_1v80 := nom
+rc_ff_n40C_1v95 := min
+FINAL_DEF := $(RESULTS)/6_final.def
+VIEW_FILES := $(VIEWS)/biarritz_swi.gds $(VIEWS)/biarritz_swi.lef $(VIEWS)/biarritz_swi.v \
+  $(VIEWS)/biarritz_swi_func.sdc $(VIEWS)/biarritz_swi_shift.sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/biarritz_swi_$(corner).lib $(VIEWS)/biarritz_swi_$(corner).spef)
+
+$(VIEWS)/biarritz_swi_%.spef: $(FINAL_DEF) flow/view_spef.tcl
+	mkdir -p $(@D)
+	VIEW_LEFS="$(VIEW_LEFS)" VIEW_DEF=$(FINAL_DEF) VIEW_CORNER=$* VIEW_RULES=$(RC_RULES).$(rc_$*).calibre \
+	  VIEW_OUTPUT=$@ $(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/view_spef.tcl > $(VIEWS)/spef_$*.log 2>&1
+	test -s $@
+
+$(VIEWS)/timing_model.sdc: constraints/func.sdc
+	mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+	! grep -q set_driving_cell $@
+
+$(VIEWS)/biarritz_swi_%.lib: $(VIEWS)/biarritz_swi_%.spef $(VIEWS)/timing_model.sdc flow/view_liberty.tcl
+	VIEW_LEFS="$(VIEW_LEFS)" VIEW_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib $(filter %.lib,$(KIT_FILES))" \
+	  VIEW_DEF=$(FINAL_DEF) VIEW_SPEF=$< VIEW_SDC=$(VIEWS)/timing_model.sdc VIEW_CORNER=$* VIEW_OUTPUT=$@ \
+	  $(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/view_liberty.tcl > $(VIEWS)/liberty_$*.log 2>&1
+	test -s $@
+
+$(VIEWS)/biarritz_swi.lef: $(FINAL_DEF) flow/view_lef.tcl
+	mkdir -p $(@D)
+	VIEW_LEFS="$(VIEW_LEFS)" VIEW_DEF=$(FINAL_DEF) VIEW_OUTPUT=$@ \
+	  $(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/view_lef.tcl > $(VIEWS)/lef.log 2>&1
+	test -s $@
+
+$(VIEWS)/biarritz_swi.gds: $(RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/biarritz_swi.v: $(FINAL_DEF)
+	mkdir -p $(@D)
+	cp $(RESULTS)/6_final.v $@
+
+$(VIEWS)/biarritz_swi_%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: views
+views: $(VIEW_FILES)
+
+# pix_clk insertion delay and skew on the routed design, slow corner
+CLOCK_CHECK = CLOCK_CHECK_CLOCK=pix_clk CLOCK_CHECK_LEFS="$(VIEW_LEFS)" \
+  CLOCK_CHECK_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(filter %.lib,$(KIT_FILES))" \
+  CLOCK_CHECK_DEF=$(FINAL_DEF) CLOCK_CHECK_SPEF=$(VIEWS)/biarritz_swi_ss_100C_1v60.spef \
+  CLOCK_CHECK_SDC=constraints/func.sdc CLOCK_CHECK_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+CLOCK_MAX_INSERTION := 3.5
+CLOCK_MAX_SKEW := 0.7
+
+.PHONY: check-clock check-clock-fails
+check-clock: $(FINAL_DEF) $(VIEWS)/biarritz_swi_ss_100C_1v60.spef
+	$(CLOCK_CHECK) CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
+	  CLOCK_CHECK_REPORT=$(FLOW_REPORTS)/clock_tree.txt \
+	  $(OPENROAD_EXE) -threads $(NUM_CORES) -exit scripts/clock_tree_check.tcl > $(FLOW)/check_clock.log 2>&1 \
+	  || { grep -h 'FAIL\|rror' $(FLOW)/check_clock.log; exit 1; }
+	grep -h '^pix_clk:\|^PASS' $(FLOW)/check_clock.log
+
+# The check must fail on a skew bound that no tree meets
+check-clock-fails: $(FINAL_DEF) $(VIEWS)/biarritz_swi_ss_100C_1v60.spef
+	if $(CLOCK_CHECK) CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=0.05 \
+	    CLOCK_CHECK_REPORT=$(FLOW)/clock_tree_fails.txt \
+	    $(OPENROAD_EXE) -threads $(NUM_CORES) -exit scripts/clock_tree_check.tcl > $(FLOW)/check_clock_fails.log 2>&1; then \
+	  cat $(FLOW)/check_clock_fails.log; echo "The clock check passed a skew bound of 0.05 ns."; exit 1; \
+	fi
+	grep -h '^FAIL skew' $(FLOW)/check_clock_fails.log
+	@echo "The clock check failed on a skew bound of 0.05 ns, as it must."
+
+# Feed points of the static drop analysis
+# The floorplan writes the west and east ends of every met5 strap. The
+# committed copy must equal them; when it does not, it is rewritten and the
+# target fails, so that the new copy gets committed.
+POWER_SOURCES := signoff/power_sources.toml
+
+.PHONY: power-sources
+power-sources: $(RESULTS)/2_floorplan.odb
+	{ echo "# Generated by 'make power-sources' from the met5 straps of the floorplan; do not edit."; \
+	  echo "[power]"; cat $(FLOW_REPORTS)/power_sources.toml; } > $(FLOW)/power_sources.toml
+	if ! cmp -s $(FLOW)/power_sources.toml $(POWER_SOURCES); then \
+	  cp $(FLOW)/power_sources.toml $(POWER_SOURCES); \
+	  echo "$(POWER_SOURCES) did not match the floorplan and was rewritten."; exit 1; \
+	fi
+	@echo "$(POWER_SOURCES) matches the floorplan."
+
+# Whole sign-off run on the routed design
+.PHONY: signoff-full
+signoff-full: $(FINAL_DEF) $(RESULTS)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff-full -j $(NUM_CORES)
 
 # Picture of the placed design
 doc/images/placed.png: $(RESULTS)/3_place.odb flow/picture.tcl
@@ -169,7 +302,7 @@ SIGNOFF_CONFIG := signoff/biarritz_swi.toml
 
 .PHONY: signoff-function
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(BUILD)/signoff-function
 
 # What CI runs, in this order
 CI_STEPS := signoff-function flow-ci eqcheck

@@ -40,11 +40,12 @@ export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDI
 # The outline hook sets DIE_AREA and CORE_AREA from the netlist: macros and
 # standard cells with scan flops over 45% utilization, a core 1.5 times as
 # tall as it is wide, inset 10 um. FROZEN_CORE_SIZE (width and height in um)
-# replaces the computed core once the outline is frozen.
+# replaces the computed core: the outline was frozen with the RTL, from
+# 403,121.6 um2 of standard cells with scan flops.
 export CORE_UTILIZATION_TARGET = 0.45
 export CORE_ASPECT_RATIO_TARGET = 1.5
 export CORE_INSET = 10
-export FROZEN_CORE_SIZE =
+export FROZEN_CORE_SIZE = 1922.80 2885.92
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/outline.tcl
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
@@ -81,3 +82,44 @@ export FLOW_REPORTS = $(WORK_HOME)/reports
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
+
+# Clock tree
+# A trunk of clkbuf_16 cells carries pix_clk from its east pin to the core
+# centre, and the tree builder works on the nets below it. Timing is repaired
+# in the post-tree hook, once the SDC has been read against the built tree.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/clock_trunk.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/clock_repair.tcl
+export CLOCK_TRUNK_CELL = sky130_fd_sc_hd__clkinv_16
+export CLOCK_TRUNK_INSET = 20
+export CLOCK_TRUNK_SPAN = 1000
+export CLOCK_TREE_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -max_slew 0.25
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.15
+export SETUP_SLACK_MARGIN = 0.05
+export PORT_BUFFER = sky130_fd_sc_hd__buf_4
+export CLOCK_GATE_REGION = 250
+export CLOCK_GATE_LEAST = 32
+export CLOCK_GATE_DRIVER = sky130_fd_sc_hd__clkbuf_16
+export CLOCK_LEAF_SLEW = 0.21
+
+# Global and detailed routing
+# No capacity is held back on met1 to met4. Cuts of 0.15 to 0.6 left global
+# routes over capacity in the channels beside the line buffers, while the
+# full capacity routed without overflow and the detailed router still
+# finished clean. Antennas are repaired once, after global routing, with a
+# margin below the ratios; the stock repair at that step is skipped.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_repair.tcl
+export ROUTE_LAYER_ADJUSTMENTS = met1 0 met2 0 met3 0 met4 0
+export SKIP_ANTENNA_REPAIR = 1
+export ANTENNA_DIODE = sky130_fd_sc_hd__diode_2
+export ANTENNA_MARGIN = 30
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_report.tcl
+
+# Final database and GDS
+# Static drop is judged by sign-off from the met5 feed points, so the flow's
+# own analysis over every strap is left out.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+export ANTENNA_ROUNDS = 3
+export ANTENNA_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)

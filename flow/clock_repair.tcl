@@ -1,0 +1,24 @@
+# Port budgets against the built tree, then setup and hold repair
+
+source $::env(PROJECT_ROOT)/flow/timing_checks.tcl
+source $::env(PROJECT_ROOT)/flow/stage_report.tcl
+source $::env(PROJECT_ROOT)/flow/clock_leaves.tcl
+
+# The SDC counts port delays from the mean clock arrival at the registers,
+# which exists only now, so it is read again before any repair.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+repair_timing_helper
+buffer_bare_inputs $::env(PORT_BUFFER)
+detailed_placement
+check_placement -verbose -report_file_name $::env(FLOW_REPORTS)/cts_placement.rpt
+estimate_parasitics -placement
+require_constrained_after_tree $::env(FLOW_REPORTS)/check_setup_cts.txt
+
+report_stage_timing cts $::env(FLOW_REPORTS)/cts_timing.txt
+report_clock_latency -clock {pix_clk pclk} -digits 3 > $::env(FLOW_REPORTS)/cts_latency.txt
+
+write_def $::env(RESULTS_DIR)/4_1_cts.def

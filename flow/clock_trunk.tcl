@@ -1,0 +1,179 @@
+# pix_clk trunk from the east pin to the core centre, then the trees below
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set centre_x [expr { ([$core xMin] + [$core xMax]) / 2.0 / $dbu }]
+set centre_y [expr { ([$core yMin] + [$core yMax]) / 2.0 / $dbu }]
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+proc bterm_centre { bterm } {
+  set box [$bterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+}
+
+# A clock cell driven by the net, which takes over all the net's loads
+# The new net is named apart from the cell, since a netlist can't give a
+# cell and a net one name.
+proc insert_clock_cell { block net master name x y } {
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block $master $name]
+  set driven [odb::dbNet_create $block ${name}_out]
+  $driven setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm disconnect
+      $iterm connect $driven
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } { $iterm connect $net }
+    if { [$iterm isOutputSignal] } { $iterm connect $driven }
+  }
+  $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+  $inst setPlacementStatus PLACED
+  list $inst $driven
+}
+
+# Trunk
+# The first cell sits just inside the pin and the last one at the core
+# centre, with equal spans between them along the pin's row, which runs
+# through the channel between the line and row buffers. Inverters cost one
+# stage each where a buffer costs two, so the trunk is an even number of
+# them. Its cells are marked dont_touch, so the tree builder starts from
+# the centre.
+set master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_CELL)]
+set clock_port [$block findBTerm pix_clk]
+lassign [bterm_centre $clock_port] pin_x pin_y
+set first_x [expr { $pin_x - $::env(CLOCK_TRUNK_INSET) }]
+set spans [expr { max(1, int(ceil(abs($first_x - $centre_x) / $::env(CLOCK_TRUNK_SPAN)))) }]
+if { $spans % 2 == 0 } {
+  incr spans
+}
+set net [$clock_port getNet]
+set trunk {}
+for { set stage 0 } { $stage <= $spans } { incr stage } {
+  set x [expr { $first_x + ($centre_x - $first_x) * $stage / $spans }]
+  set y [expr { $pin_y + ($centre_y - $pin_y) * $stage / $spans }]
+  lassign [insert_clock_cell $block $net $master clock_trunk_$stage $x $y] inst net
+  lappend trunk $inst
+}
+set tap_net $net
+set_dont_touch [lmap inst $trunk { $inst getName }]
+utl::info FLW 1001 [format "pix_clk trunk: %d cells from (%.1f, %.1f) to (%.1f, %.1f) um." \
+  [llength $trunk] $first_x $pin_y $centre_x $centre_y]
+
+# Clock gates split by location
+# A gate whose registers spread over more than CLOCK_GATE_REGION um gets a
+# copy for each square of that size that holds registers, placed at their
+# centre. Squares with fewer than CLOCK_GATE_LEAST registers join the
+# nearest larger group. Each copy takes the same clock, enable and test
+# enable, so the function is unchanged, and the gated trees stay local.
+proc centre_of { iterms } {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set x [expr { $x + ([$box xMin] + [$box xMax]) / 2.0 }]
+    set y [expr { $y + ([$box yMin] + [$box yMax]) / 2.0 }]
+  }
+  list [expr { $x / [llength $iterms] }] [expr { $y / [llength $iterms] }]
+}
+
+set region [expr { round($::env(CLOCK_GATE_REGION) * $dbu) }]
+set gates {}
+foreach inst [$block getInsts] {
+  if { [string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] } {
+    lappend gates $inst
+  }
+}
+set copies 0
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set groups [dict create]
+  foreach iterm [$gated getITerms] {
+    if { ![$iterm isInputSignal] } { continue }
+    set box [[$iterm getInst] getBBox]
+    dict lappend groups "[expr { [$box xMin] / $region }],[expr { [$box yMin] / $region }]" $iterm
+  }
+  if { [dict size $groups] < 2 } { continue }
+
+  set large {}
+  set small {}
+  foreach key [dict keys $groups] {
+    if { [llength [dict get $groups $key]] >= $::env(CLOCK_GATE_LEAST) } {
+      lappend large [dict get $groups $key]
+    } else {
+      lappend small [dict get $groups $key]
+    }
+  }
+  if { ![llength $large] } { continue }
+  foreach group $small {
+    lassign [centre_of $group] x y
+    set nearest 0
+    set best ""
+    for { set i 0 } { $i < [llength $large] } { incr i } {
+      lassign [centre_of [lindex $large $i]] gx gy
+      set distance [expr { abs($gx - $x) + abs($gy - $y) }]
+      if { $best == "" || $distance < $best } {
+        set best $distance
+        set nearest $i
+      }
+    }
+    lset large $nearest [concat [lindex $large $nearest] $group]
+  }
+  set large [lsort -decreasing -command { apply {{a b} { expr { [llength $a] - [llength $b] } }} } $large]
+
+  lassign [centre_of [lindex $large 0]] x y
+  $gate setLocation [expr { round($x) }] [expr { round($y) }]
+  set index 0
+  foreach group [lrange $large 1 end] {
+    incr index
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$index"]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set copy_net [odb::dbNet_create $block "[$gated getName]_copy_$index"]
+    [$copy findITerm GCLK] connect $copy_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    lassign [centre_of $group] x y
+    $copy setLocation [expr { round($x) }] [expr { round($y) }]
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+}
+utl::info FLW 1003 "$copies copies of [llength $gates] clock gates placed by their registers."
+
+# A driver beside each gate
+# The gate cell is weak, and left to itself the tree builder hangs several
+# far buffers on it, which cost a nanosecond at the slow corner. A clock
+# buffer beside each gate takes that load.
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_DRIVER)]
+set gated_nets {}
+set drivers {}
+foreach inst [$block getInsts] {
+  if { ![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] } { continue }
+  set box [$inst getBBox]
+  lassign [insert_clock_cell $block [[$inst findITerm GCLK] getNet] $gate_master "[$inst getName]_driver" \
+    [expr { [$box xMax] / double($dbu) }] [expr { [$box yMin] / double($dbu) }]] driver driven
+  lappend drivers [$driver getName]
+  lappend gated_nets [$driven getName]
+}
+set_dont_touch $drivers
+global_connect
+detailed_placement
+
+# Gated trees first
+# The tree builder balances the gates against the other registers only if
+# the trees behind them already stand, so those are built first.
+clock_tree_synthesis -clk_nets $gated_nets {*}$::env(CLOCK_TREE_ARGS)
+
+# Trees below the trunk and on pclk, built by the flow's own call
+set clock_nets [list [$tap_net getName] [[[$block findBTerm pclk] getNet] getName]]
+utl::info FLW 1002 "Trees on [llength $gated_nets] gated nets; the trunk's tap net and pclk follow."
+set ::env(CTS_ARGS) [concat [list -clk_nets $clock_nets] $::env(CLOCK_TREE_ARGS)]

@@ -1,0 +1,21 @@
+# Port buffers and antennas, then the globally routed design's timing
+
+source $::env(PROJECT_ROOT)/flow/stage_report.tcl
+
+# Port buffers that repair took out
+global_route -start_incremental
+buffer_bare_inputs $::env(PORT_BUFFER)
+detailed_placement
+global_route -end_incremental
+
+# Diodes with a margin below the ratios. The SRAM inputs count too, because
+# their run-time LEFs carry a gate area.
+repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+check_placement -verbose -report_file_name $::env(FLOW_REPORTS)/grt_placement.rpt
+set violations [check_antennas -report_file $::env(FLOW_REPORTS)/grt_antennas.txt]
+utl::info FLW 1010 "$violations antenna violations left after global routing."
+
+estimate_parasitics -global_routing
+report_stage_timing grt $::env(FLOW_REPORTS)/grt_timing.txt
+
+write_def $::env(RESULTS_DIR)/5_1_grt.def
