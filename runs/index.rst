@@ -78,3 +78,13 @@ means the stage did not produce that figure.
      - --
      - 24 of 30 caught
      - mutants-first
+   * - first whole sign-off
+     - 32cfaa2
+     - routed, filled, GDS
+     - +0.260
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - 49% placed
+     - full-1
