@@ -149,29 +149,29 @@ foreach gate $gates {
 }
 utl::info FLW 1003 "$copies copies of [llength $gates] clock gates placed by their registers."
 
-# A driver beside each gate
-# The gate cell is weak, and left to itself the tree builder hangs several
-# far buffers on it, which cost a nanosecond at the slow corner. A clock
-# buffer beside each gate takes that load.
-set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_DRIVER)]
+# Gated nets
+# Each gate, and each copy, drives the tree built behind it. A clock buffer
+# beside each gate, once used to keep far tree cells off the weak gate cell,
+# is not needed now that every gated tree is local to its square, and it
+# added a stage to every gated branch, which the rest of the tree then had
+# to match: 0.5 ns more insertion delay at the slow corner.
 set gated_nets {}
-set drivers {}
 foreach inst [$block getInsts] {
-  if { ![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] } { continue }
-  set box [$inst getBBox]
-  lassign [insert_clock_cell $block [[$inst findITerm GCLK] getNet] $gate_master "[$inst getName]_driver" \
-    [expr { [$box xMax] / double($dbu) }] [expr { [$box yMin] / double($dbu) }]] driver driven
-  lappend drivers [$driver getName]
-  lappend gated_nets [$driven getName]
+  if { [string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] } {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
 }
-set_dont_touch $drivers
 global_connect
 detailed_placement
 
 # Gated trees first
 # The tree builder balances the gates against the other registers only if
-# the trees behind them already stand, so those are built first.
-clock_tree_synthesis -clk_nets $gated_nets {*}$::env(CLOCK_TREE_ARGS)
+# the trees behind them already stand, so those are built first. They are
+# built of buffers alone: the stock step after this hook copies every clock
+# inverter once for each of its loads, which turned each leaf inverter of
+# these trees into one inverter a register, 49 on one net, with 1.47 ns
+# edges at the slow corner.
+clock_tree_synthesis -clk_nets $gated_nets -no_inverters {*}$::env(CLOCK_TREE_ARGS)
 
 # Trees below the trunk and on pclk, built by the flow's own call
 set clock_nets [list [$tap_net getName] [[[$block findBTerm pclk] getNet] getName]]

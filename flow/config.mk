@@ -92,15 +92,15 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/clock_repair.tcl
 export CLOCK_TRUNK_CELL = sky130_fd_sc_hd__clkinv_16
 export CLOCK_TRUNK_INSET = 20
 export CLOCK_TRUNK_SPAN = 1000
-export CLOCK_TREE_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -max_slew 0.25
+export CLOCK_TREE_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -max_slew 0.22
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.15
 export SETUP_SLACK_MARGIN = 0.05
 export PORT_BUFFER = sky130_fd_sc_hd__buf_4
 export CLOCK_GATE_REGION = 250
 export CLOCK_GATE_LEAST = 32
-export CLOCK_GATE_DRIVER = sky130_fd_sc_hd__clkbuf_16
-export CLOCK_LEAF_SLEW = 0.21
+export CLOCK_LEAF_SLEW = 0.19
+export CLOCK_NET_SLEW = 0.38
 
 # Global and detailed routing
 # No capacity is held back on met1 to met4. Cuts of 0.15 to 0.6 left global
