@@ -12,7 +12,7 @@ SYNTH_INPUTS := $(SYNTH_SOURCES) constraints/func.sdc tools/synth.tcl tools/synt
 SYNTH_KEY := $(shell { echo $(SYNTH_SOURCES); cat $(SYNTH_INPUTS); } 2>/dev/null | sha256sum | cut -c1-16)-lanes$(SYNTH_LANES)
 SYNTH_STAMP := $(SYNTH_DIR)/stamps/$(SYNTH_KEY)
 
-.PHONY: synth synth-lanes eqcheck eqcheck-synth eqcheck-fault
+.PHONY: synth synth-lanes equiv equiv-synth equiv-fault
 
 synth: $(SYNTH_NETLIST)
 
@@ -46,14 +46,14 @@ EQ_WALL_S := 3600
 EQ_ARGS = sources=$(SYNTH_DIR)/sources.txt hints=$(SYNTH_DIR)/hints lanes=$(SYNTH_LANES) \
     threads=$(SYNTH_THREADS) wall=$(EQ_WALL_S)
 
-eqcheck: $(SYNTH_NETLIST) $(EQ_DEF)
+equiv: $(SYNTH_NETLIST) $(EQ_DEF)
 	tclsh tools/eqcheck.tcl def=$(EQ_DEF) out=build/eq/flow $(EQ_ARGS)
 
-eqcheck-synth: $(SYNTH_NETLIST)
+equiv-synth: $(SYNTH_NETLIST)
 	tclsh tools/eqcheck.tcl netlist=$(SYNTH_NETLIST) out=build/eq/synth $(EQ_ARGS)
 
 # The check must fail on a netlist with one gate changed (NAND to NOR)
-eqcheck-fault: $(SYNTH_NETLIST)
+equiv-fault: $(SYNTH_NETLIST)
 	mkdir -p build/eq
 	sed '0,/sky130_fd_sc_hd__nand2_1 /s//sky130_fd_sc_hd__nor2_1 /' $(SYNTH_NETLIST) > build/eq/fault.v
 	! cmp -s $(SYNTH_NETLIST) build/eq/fault.v
