@@ -305,7 +305,7 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(BUILD)/signoff-function
 
 # What CI runs, in this order
-CI_STEPS := signoff-function flow-ci eqcheck
+CI_STEPS := signoff-function flow-ci equiv
 
 .PHONY: ci
 ci:

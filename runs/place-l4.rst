@@ -1,7 +1,7 @@
 Placement of the L = 4 netlist
 ==============================
 
-Run: ``make synth flow-ci eqcheck`` on commit 0547c46.
+Run: ``make synth flow-ci`` and the equivalence check target on commit 0547c46.
 
 Synthesis gave 28,727 cells, 8,783 of them registers. With scan flops
 counted at their scan area the standard cells take 405,072 um2, so the
