@@ -235,6 +235,16 @@ check-clock-fails: $(FINAL_DEF) $(VIEWS)/biarritz_swi_ss_100C_1v60.spef
 	grep -h '^FAIL skew' $(FLOW)/check_clock_fails.log
 	@echo "The clock check failed on a skew bound of 0.05 ns, as it must."
 
+# Checks of the routed design that the project makes itself: pix_clk's
+# insertion delay and skew, the scan shift simulation and the four-state
+# reset simulation on the final netlist, each with its failing case
+FINAL_NETLIST := $(BUILD)/scan-sim/6_final.v
+
+.PHONY: check-final
+check-final: check-clock check-clock-fails
+	$(MAKE) --no-print-directory scan-sim scan-sim-fails SCAN_SIM_DEF=$(FINAL_DEF)
+	$(MAKE) --no-print-directory xsim XSIM_NETLIST=$(FINAL_NETLIST)
+
 # Feed points of the static drop analysis
 # The floorplan writes the west and east ends of every met5 strap. The
 # committed copy must equal them; when it does not, it is rewritten and the
