@@ -8,7 +8,11 @@ import sys
 CHAINS = 8
 CHAIN_CLOCKS = ["pix_clk"] * 7 + ["pclk"]
 FLOP_CELL = re.compile(r"^sky130_fd_sc_hd__\w*df\w*_\d+$")
-BUFFER_CELL = re.compile(r"^sky130_fd_sc_hd__(clk)?(buf|dlygate\w*|clkdlybuf\w*|dlymetal\w*)_\d+$")
+BUFFER_CELL = re.compile(r"^sky130_fd_sc_hd__(clk)?(buf|bufbuf|dlygate\w*|clkdlybuf\w*|dlymetal\w*)_\d+$")
+INVERTER_CELL = re.compile(r"^sky130_fd_sc_hd__(clk)?(inv|bufinv|invlp)_\d+$")
+# Cells that a chain may pass between two flops: hold buffers, and the
+# inverter pairs that timing repair makes of a flop's output
+PASS_THROUGH = {"buffer": "X", "inverter": "Y"}
 REPORT_LINE = re.compile(r"^chain (\d+) (\S+) (\d+) (\S+) (\S+)$")
 
 # One instance: cell, name (escaped names end at a space), connections
@@ -77,20 +81,24 @@ class Netlist:
                 loads.setdefault(pins["SCD"][0], []).append(("flop", name, pins))
             elif BUFFER_CELL.match(cell) and "A" in pins and "X" in pins:
                 loads.setdefault(pins["A"][0], []).append(("buffer", name, pins))
+            elif INVERTER_CELL.match(cell) and "A" in pins and "Y" in pins:
+                loads.setdefault(pins["A"][0], []).append(("inverter", name, pins))
         for left, right in self.assigns.items():
             loads.setdefault(right, []).append(("assign", left, {}))
         return loads
 
     def chain(self, index):
-        """Flops of one chain in order, traced from scan_in through buffers."""
+        """Flops of one chain in order, traced from scan_in through buffers and inverters."""
         loads = self.loads()
 
-        # A buffer belongs to the chain when its output leads on to a scan input.
+        # A buffer or inverter belongs to the chain when its output leads on
+        # to a scan input.
         def scan_loads(net, depth=0):
-            found = [load for load in loads.get(net, []) if load[0] != "buffer"]
+            found = [load for load in loads.get(net, []) if load[0] not in PASS_THROUGH]
             if found or depth > 8:
                 return found
-            return [load for load in loads.get(net, []) if scan_loads(load[2]["X"][0], depth + 1)]
+            return [load for load in loads.get(net, [])
+                    if load[0] in PASS_THROUGH and scan_loads(load[2][PASS_THROUGH[load[0]]][0], depth + 1)]
 
         port = f"scan_out[{index}]"
         net = f"scan_in[{index}]"
@@ -106,7 +114,7 @@ class Netlist:
                 flops.append((name, pins))
                 net = pins["Q"][0]
             else:
-                net = pins["X"][0]
+                net = pins[PASS_THROUGH[kind]][0]
             if len(flops) > len(self.instances):
                 raise Failure(f"chain {index} loops")
         return flops
