@@ -266,17 +266,35 @@ power-sources: $(RESULTS)/2_floorplan.odb
 signoff-full: $(FINAL_DEF) $(RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff-full -j $(NUM_CORES)
 
-# Picture of the placed design
+# Pictures of the placed and the routed design
+PICTURE_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(KIT_FILES))
+picture_def_placed := $(RESULTS)/3_place.def
+picture_def_routed := $(FINAL_DEF)
+
 doc/images/placed.png: $(RESULTS)/3_place.odb flow/picture.tcl
+doc/images/routed.png: $(FINAL_DEF) flow/picture.tcl
+doc/images/%.png:
 	mkdir -p $(@D)
 	rm -f $@
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/3_place.def PICTURE_FILE=$@ \
-	  LEF_FILES="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
-	    $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(KIT_FILES))" \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(picture_def_$*) PICTURE_FILE=$@ LEF_FILES="$(PICTURE_LEFS)" \
 	  $(PICTURE_EXE) -threads $(NUM_CORES) -exit flow/picture.tcl
 
 .PHONY: picture
-picture: doc/images/placed.png
+picture: doc/images/placed.png doc/images/routed.png
+
+# Revision B groundwork: the m_def flops, the port slack that revision A
+# leaves, and the free rows of the east strip, on the routed design
+.PHONY: revb-room
+revb-room: $(FINAL_DEF) $(VIEWS)/biarritz_swi_ss_100C_1v60.spef
+	REVB_LEFS="$(VIEW_LEFS)" \
+	  REVB_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(filter %.lib,$(KIT_FILES))" \
+	  REVB_DEF=$(FINAL_DEF) REVB_SPEF=$(VIEWS)/biarritz_swi_ss_100C_1v60.spef REVB_SDC=constraints/func.sdc \
+	  REVB_STRIP=$$(sed -n 's/^export MACRO_EAST_KEEPOUT = //p' flow/config.mk) \
+	  REVB_REPORT=$(FLOW_REPORTS)/revb_room.txt \
+	  $(OPENROAD_EXE) -threads $(NUM_CORES) -exit scripts/revb_room.tcl > $(FLOW)/revb_room.log 2>&1 \
+	  || { tail -5 $(FLOW)/revb_room.log; exit 1; }
+	tail -6 $(FLOW_REPORTS)/revb_room.txt
 
 # Early sign-off of constraints and taps on the placed design
 .PHONY: signoff-early

@@ -585,7 +585,7 @@ in the crossbar's order from north to south: the m_def group (tvalid, tready,
 tlast, tdata[31] down to tdata[0]), an empty slot, the s_pix group (tvalid,
 tready, tlast, tuser, tdata[31] down to tdata[0]), an empty slot, pix_clk at
 the edge's midpoint, an empty slot, and the m_row group in the s_pix order.
-That is 111 slots, 1,110 um of the 2,959 um edge, and the south end is left
+That is 111 slots, 1,110 um of the 2,908 um edge, and the south end is left
 free. The north edge carries pclk, the resets, APB and scan, 106 pins.
 
 Clock tree
@@ -597,6 +597,31 @@ slow corner, to balance with the crossbar's ports, and its skew at most
 0.7 ns. A buffered trunk runs from the pin to the centre of the core and the
 tree is built below it, with the macro clock pins balanced against their
 capture flops. pclk gets a small tree of its own.
+
+The trunk is two large clock inverters, one just inside the pin and one at
+the core's centre, on the pin's row through the channel between the line and
+row buffers. Each clock gate whose registers spread over more than a 250 um
+square is copied once for each such square that holds 32 or more of them,
+the copy placed at their centre and sharing the gate's clock, enable and test
+enable; smaller groups join the nearest copy. The trees behind the gates and
+their copies are built first, of buffers only, so that the tree below the
+trunk can balance them; each gate drives its own tree. After the trees, every
+tree cell whose loads see a slow edge at the slow corner is sized up within
+its family, with aims below sign-off's limits: 0.19 ns at register clock pins
+(150 ps at the typical corner is the limit) and 0.38 ns at the inputs of tree
+cells (0.5 ns). The tree builder aims at 0.22 ns at register clock pins.
+
+Measured on the routed design of run full-2 by the project's clock check at
+the slow corner, over 8,647 register and 18 macro clock pins: insertion
+delay 3.238 ns and skew 0.443 ns.
+
+Sign-off level
+~~~~~~~~~~~~~~
+
+biarritz_swi is signed off as one flat level. It holds no hardened
+partition, so there is no flat timing across a hierarchy to run: every path,
+macro pins included, is timed in the block's own sign-off run, in both modes
+at the slow, typical and fast corners.
 
 Power
 ~~~~~
@@ -643,3 +668,40 @@ the outline, and touches at most 4% of the instances. The m_def port flops
 stay in the east strip where revision A placed them. Their nets are rerouted
 south along the 150 um strip, which holds no macro, with buffers on free sites
 of the strip where a net is long.
+
+How the m_def route is expected to be made
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision A leaves room for this route, as measured on the layout of run
+full-2 by scripts/revb_room.tcl (``make revb-room``) at the slow corner:
+
+* The 35 m_def port flops (the record skid buffer's output register and the
+  flops that tready reaches) stand 23 to 50 um from the core's east edge,
+  the lowest at y = 2,025 um. The new pins span about y = 40 to 390 um, so
+  each net runs about 1.7 to 2.0 mm south.
+* The east strip, 150 um wide, holds no macro, and south of the lowest m_def
+  flop it has 294,149 um2 of rows, of which 17.6% carry cells other than fill.
+* Revision A's setup slack is 6.207 ns at the m_def outputs and 4.003 ns from
+  m_def_tready, against budgets that revision B tightens by 1.9 ns (outputs)
+  and 1.7 ns (inputs). The s_pix inputs keep 6.112 ns and the m_row outputs
+  6.011 ns, so they stay on their pins and flops and need nothing but the
+  new delays.
+
+The ECO script is expected to work in this order on the routed database:
+
+1. Move the 35 m_def pins to the south end of the east edge on met3, at the
+   10 um pitch, in the new order.
+2. For each m_def net, remove its routed wire and the port buffer at its old
+   pin, leaving the flop, the clock tree and every other net as they are.
+3. Plan each net's route as a straight run south through the strip, on the
+   vertical layers (met2 and met4), then east to its pin on met3. Put a
+   buffer on a free site of the strip every 500 um or so along it, and a port
+   buffer beside the new pin, so that about 4 cells are added a net, some 140
+   in all, far under 4% of the instances.
+4. Legalize the new cells alone (all others locked), route the changed nets
+   incrementally, repair antennas on them, refill, and time both modes with
+   revision B's budgets.
+
+What revision A does not yet show is the wire delay of the rerouted nets:
+the slack figures above are before the longer route and are the margin that
+it may use.
