@@ -88,3 +88,23 @@ means the stage did not produce that figure.
      - 0
      - 49% placed
      - full-1
+   * - clock tree, five steps
+     - 401ba50 (last step)
+     - routed, filled, GDS
+     - +0.360
+     - 0
+     - +0.112
+     - 0
+     - 0
+     - --
+     - clock-tree
+   * - second whole sign-off
+     - 401ba50 flow, e66fbbe checks
+     - routed, filled, GDS
+     - +0.360
+     - 0
+     - +0.112
+     - 0
+     - 0
+     - 528,409 um2 cells
+     - full-2
