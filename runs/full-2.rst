@@ -59,10 +59,14 @@ logic 20 of 20):
   acknowledge, so a master that keeps PWRITE stable through its transfer, as
   APB requires, sees no difference at the ports. By reasoning, no
   port-level test can catch it; it is listed here as a miss of the bench.
+  A copy of the RTL with this change passed all nine bench runs in
+  Verilator (``make bench``); a copy whose held flag is the inverse of
+  PWRITE failed all nine.
 * survivor 12, the top, line 616: line buffer 1's port 0 enabled in every
   cycle. The extra cycles are reads whose data no flop captures, since every
   read is captured at the next rising edge, so only power changes. By
-  reasoning, no port-level test can catch it either; listed as a miss.
+  reasoning, no port-level test can catch it either; listed as a miss. A
+  copy of the RTL with this enable tied high passed all nine bench runs.
 
 The project's own checks of this layout (``make check-final``): pix_clk
 insertion delay 3.238 ns and skew 0.443 ns at the slow corner over 8,647
