@@ -8,7 +8,8 @@ typical and fast corners, with signoff/pending empty. About 22 minutes on
 8 threads. Verdict: SIGNOFF PASS. The run before it, the same layout with
 --record, wrote runs/signoff.csv; its only failures were the pending rows
 of checks that now passed (gatesim, power, ir, record), which were then
-removed.
+removed. A run of the same layout with ``--release`` (nothing may be open)
+also ended in SIGNOFF PASS, with the same figures.
 
 .. code-block:: text
 
