@@ -77,3 +77,10 @@ max = 280
 [[goal]]
 figure = "bench_input_stall_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: 45% starting utilization, 1.5:1, long side east
+# (die 1,943.04 x 2,907.68 um)
+[[goal]]
+figure = "die_area_um2"
+min = 5640000
+max = 5650000
