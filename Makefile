@@ -7,6 +7,7 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
+SIGNOFF_HOME ?= /opt/signoff
 export FLOW_HOME PDK_ROOT
 
 # Thread count of every tool call
@@ -56,158 +57,10 @@ $(KIT)/%.lib: $(SRAM_DIR)/lib/%.lib | $(BUILD)
 .PHONY: kit
 kit: $(KIT_FILES)
 
-# Stage stamps
-# A stage runs again when the content of its inputs changes, not their
-# dates: each stamp holds the inputs' hashes and is rewritten only when
-# they differ from the last run. Upstream results are order-only
-# prerequisites, so they are brought up to date first and then hashed.
-FORCE:
-.PHONY: FORCE
-
-FLOW_FILES := Makefile tools/flow.mk flow/config.mk $(wildcard flow/*.tcl)
-FLOW_SETTINGS = NUM_CORES=$(NUM_CORES) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) $(MAKEOVERRIDES) \
-  OPENROAD_EXE=$(OPENROAD_EXE)
-
-# $(1) stage, $(2) files hashed, $(3) order-only prerequisites
-define stamp
-$(STAMPS)/$(1).sha: FORCE | $(3) $(BUILD)
-	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$$(FLOW_SETTINGS)' | sha256sum; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
-endef
-
-SDC_INPUTS = $(FLOW_SDC) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
-$(eval $(call stamp,floorplan,$(FLOW_FILES) $(KIT_FILES) $(FLOW_NETLIST) $(SDC_INPUTS),$(KIT_FILES) $(FLOW_NETLIST)))
-$(eval $(call stamp,place,$(FLOW_FILES) $(RESULTS)/2_floorplan.odb,$(RESULTS)/2_floorplan.odb))
-$(eval $(call stamp,cts,$(FLOW_FILES) $(RESULTS)/3_place.odb,$(RESULTS)/3_place.odb))
-$(eval $(call stamp,grt,$(FLOW_FILES) $(RESULTS)/4_cts.odb,$(RESULTS)/4_cts.odb))
-$(eval $(call stamp,route,$(FLOW_FILES) $(RESULTS)/5_1_grt.odb,$(RESULTS)/5_1_grt.odb))
-$(eval $(call stamp,final,$(FLOW_FILES) $(RESULTS)/5_route.odb,$(RESULTS)/5_route.odb))
-$(eval $(call stamp,gds,$(FLOW_FILES) scripts/gds_pin_shapes.py $(RESULTS)/6_final.def,$(RESULTS)/6_final.def))
-
-# Stock flow
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW) \
-  NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE) OPENSTA_EXE=$(OPENSTA_EXE) \
-  FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC))
-
-# Netlist in, floorplan
-# The netlist is copied in as the stock flow's synthesis result; the SDC is
-# sourced from its place so that files it reads are found.
-$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
-	rm -rf $(FLOW)/results $(FLOW)/logs $(FLOW)/objects $(FLOW)/reports
-	mkdir -p $(RESULTS) $(FLOW_REPORTS)
-	cp $(FLOW_NETLIST) $(RESULTS)/1_2_yosys.v
-	echo 'source $(abspath $(FLOW_SDC))' > $(RESULTS)/1_2_yosys.sdc
-	$(ORFS) do-1_synth do-floorplan
-	cp $(RESULTS)/2_4_floorplan_pdn.def $(RESULTS)/2_floorplan.def
-
-# Global and detailed placement
-$(RESULTS)/3_place.odb: $(STAMPS)/place.sha
-	rm -f $(RESULTS)/3_* $(FLOW_REPORTS)/*placed*
-	$(ORFS) do-place
-	cp $(RESULTS)/3_5_place_dp.def $(RESULTS)/3_place.def
-
-# Clock trunk and trees, then timing repair against the built tree
-$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
-	rm -f $(RESULTS)/4_* $(FLOW_REPORTS)/cts_*
-	$(ORFS) do-cts
-	cp $(RESULTS)/4_1_cts.def $(RESULTS)/4_cts.def
-
-# Global routing, repair on its parasitics, antennas
-$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
-	rm -f $(RESULTS)/5_* $(FLOW_REPORTS)/grt_*
-	$(ORFS) do-5_1_grt
-	grep -h 'GRT-9010\|GRT-9011\|FLW-0990' $(FLOW)/logs/sky130hd/biarritz_swi/base/5_1_grt.log \
-	  > $(FLOW_REPORTS)/grt_summary.txt || true
-
-# Detailed routing and fill cells
-# Markers that the router leaves are counted here and judged by sign-off.
-$(RESULTS)/5_route.odb: $(STAMPS)/route.sha
-	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	echo "router_markers $$(grep -c '^violation type' $(FLOW)/reports/sky130hd/biarritz_swi/base/5_route_drc.rpt \
-	  2>/dev/null || true)" > $(FLOW_REPORTS)/route_summary.txt
-
-# Final database, DEF, netlist and the flow's own parasitics
-$(RESULTS)/6_final.def: $(STAMPS)/final.sha
-	rm -f $(RESULTS)/6_*
-	$(ORFS) do-finish
-
-# GDS with pin shapes copied onto the drawn metal
-$(RESULTS)/6_final.gds: $(STAMPS)/gds.sha
-	rm -f $(RESULTS)/6_final.gds $(RESULTS)/6_1_merged.gds
-	$(ORFS) do-gds
-	klayout -b -r scripts/gds_pin_shapes.py -rd gds=$@ -rd output=$(RESULTS)/6_final_pins.gds \
-	  > $(FLOW_REPORTS)/gds_pins.txt
-	mv $(RESULTS)/6_final_pins.gds $@
-
-.PHONY: floorplan place cts grt route final gds
-floorplan: $(RESULTS)/2_floorplan.odb
-place: $(RESULTS)/3_place.odb
-cts: $(RESULTS)/4_cts.odb
-grt: $(RESULTS)/5_1_grt.odb
-route: $(RESULTS)/5_route.odb
-final: $(RESULTS)/6_final.def
-gds: $(RESULTS)/6_final.gds
-
-# Hand-off views
-# Each corner's parasitics and timing model come from a session of their
-# own, so no corner's delays leak into another's view. The timing models
-# read the functional SDC without its set_driving_cell line, which would
-# otherwise be counted into every arc. The SRAMs have typical views only,
-# so their part of the slow and fast models is an estimate.
-VIEWS := $(BUILD)/views
-VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-VIEW_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
-  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(KIT_FILES))
-CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-rc_ss_100C_1v60 := max
-rc_tt_025C_1v80 := nom
-rc_ff_n40C_1v95 := min
-FINAL_DEF := $(RESULTS)/6_final.def
-VIEW_FILES := $(VIEWS)/biarritz_swi.gds $(VIEWS)/biarritz_swi.lef $(VIEWS)/biarritz_swi.v \
-  $(VIEWS)/biarritz_swi_func.sdc $(VIEWS)/biarritz_swi_shift.sdc \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/biarritz_swi_$(corner).lib $(VIEWS)/biarritz_swi_$(corner).spef)
-
-$(VIEWS)/biarritz_swi_%.spef: $(FINAL_DEF) flow/view_spef.tcl
-	mkdir -p $(@D)
-	VIEW_LEFS="$(VIEW_LEFS)" VIEW_DEF=$(FINAL_DEF) VIEW_CORNER=$* VIEW_RULES=$(RC_RULES).$(rc_$*).calibre \
-	  VIEW_OUTPUT=$@ $(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/view_spef.tcl > $(VIEWS)/spef_$*.log 2>&1
-	test -s $@
-
-$(VIEWS)/timing_model.sdc: constraints/func.sdc
-	mkdir -p $(@D)
-	sed '/set_driving_cell/d' $< > $@
-	! grep -q set_driving_cell $@
-
-$(VIEWS)/biarritz_swi_%.lib: $(VIEWS)/biarritz_swi_%.spef $(VIEWS)/timing_model.sdc flow/view_liberty.tcl
-	VIEW_LEFS="$(VIEW_LEFS)" VIEW_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib $(filter %.lib,$(KIT_FILES))" \
-	  VIEW_DEF=$(FINAL_DEF) VIEW_SPEF=$< VIEW_SDC=$(VIEWS)/timing_model.sdc VIEW_CORNER=$* VIEW_OUTPUT=$@ \
-	  $(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/view_liberty.tcl > $(VIEWS)/liberty_$*.log 2>&1
-	test -s $@
-
-$(VIEWS)/biarritz_swi.lef: $(FINAL_DEF) flow/view_lef.tcl
-	mkdir -p $(@D)
-	VIEW_LEFS="$(VIEW_LEFS)" VIEW_DEF=$(FINAL_DEF) VIEW_OUTPUT=$@ \
-	  $(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/view_lef.tcl > $(VIEWS)/lef.log 2>&1
-	test -s $@
-
-$(VIEWS)/biarritz_swi.gds: $(RESULTS)/6_final.gds
-	mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS)/biarritz_swi.v: $(FINAL_DEF)
-	mkdir -p $(@D)
-	cp $(RESULTS)/6_final.v $@
-
-$(VIEWS)/biarritz_swi_%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
-
-.PHONY: views
-views: $(VIEW_FILES)
+# Layout stages and hand-off views
+include mk/layout.mk
+include mk/handoff.mk
+include mk/revb.mk
 
 # pix_clk insertion delay and skew on the routed design, slow corner
 CLOCK_CHECK = CLOCK_CHECK_CLOCK=pix_clk CLOCK_CHECK_LEFS="$(VIEW_LEFS)" \
