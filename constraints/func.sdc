@@ -30,9 +30,9 @@ set_load 0.015 [all_outputs]
 # Derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-set srams [get_lib_cells */sky130_sram_*]
-set_timing_derate -early -cell_delay 0.90 $srams
-set_timing_derate -late -cell_delay 1.10 $srams
+
+# SRAM corners
+source [file join [file dirname [file normalize [info script]]] sram_corners.sdc]
 
 # Design rules
 # The SRAM views limit address and mask pins to 0.04 ns, which no cell meets,
@@ -40,26 +40,35 @@ set_timing_derate -late -cell_delay 1.10 $srams
 # the design's limit instead, so the whole design gets the views' 0.5 ns.
 set_max_transition 0.5 [current_design]
 
+# Stream budgets
+# Revision B's constraints set their own budgets before sourcing this file.
+if {![info exists stream_input_max]} {
+    set stream_input_max 5.3
+}
+if {![info exists stream_output_max]} {
+    set stream_output_max 5.0
+}
+
 # Pixel stream in
 set outside [at_mean_arrival pix_clk]
 set pixel_inputs [get_ports {s_pix_tdata[*] s_pix_tvalid s_pix_tlast s_pix_tuser}]
-set_input_delay {*}$outside -max 5.3 $pixel_inputs
+set_input_delay {*}$outside -max $stream_input_max $pixel_inputs
 set_input_delay {*}$outside -min 0.3 $pixel_inputs
-set_output_delay {*}$outside -max 5.0 [get_ports s_pix_tready]
+set_output_delay {*}$outside -max $stream_output_max [get_ports s_pix_tready]
 set_output_delay {*}$outside -min 0.0 [get_ports s_pix_tready]
 
 # Row stream out
 set row_outputs [get_ports {m_row_tdata[*] m_row_tvalid m_row_tlast m_row_tuser}]
-set_output_delay {*}$outside -max 5.0 $row_outputs
+set_output_delay {*}$outside -max $stream_output_max $row_outputs
 set_output_delay {*}$outside -min 0.0 $row_outputs
-set_input_delay {*}$outside -max 5.3 [get_ports m_row_tready]
+set_input_delay {*}$outside -max $stream_input_max [get_ports m_row_tready]
 set_input_delay {*}$outside -min 0.3 [get_ports m_row_tready]
 
 # Defect stream out
 set defect_outputs [get_ports {m_def_tdata[*] m_def_tvalid m_def_tlast}]
-set_output_delay {*}$outside -max 5.0 $defect_outputs
+set_output_delay {*}$outside -max $stream_output_max $defect_outputs
 set_output_delay {*}$outside -min 0.0 $defect_outputs
-set_input_delay {*}$outside -max 5.3 [get_ports m_def_tready]
+set_input_delay {*}$outside -max $stream_input_max [get_ports m_def_tready]
 set_input_delay {*}$outside -min 0.3 [get_ports m_def_tready]
 
 # APB

@@ -25,9 +25,9 @@ set_load 0.015 [all_outputs]
 # Derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-set srams [get_lib_cells */sky130_sram_*]
-set_timing_derate -early -cell_delay 0.90 $srams
-set_timing_derate -late -cell_delay 1.10 $srams
+
+# SRAM corners
+source [file join [file dirname [file normalize [info script]]] sram_corners.sdc]
 
 # Design rules
 # The SRAM views limit address and mask pins to 0.04 ns, which no cell meets,

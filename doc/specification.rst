@@ -648,6 +648,38 @@ SRAM reads. Read data appears after the falling edge, so a line-buffer or
 model read gets half a cycle, 6.67 ns less uncertainty, from the macro's data
 out to its capture flop, wire included. The flop sits beside the macro face.
 
+SRAM corners. The kit gives the SRAMs a typical view only
+(TT_1p8V_25C), so we scale their delays and their setup and hold checks to
+each corner by the ratio that the kit's own standard cells show between
+that corner and tt_025C_1v80. The ratios below are the cells' delays at an
+input slew of 0.15 ns and a load of 15 fF, the SDC's port load, as
+scripts/sram_derate.py computes them from the kit's Liberty files:
+
+========================  =======  =======  =======  =====  =====
+Arc                       tt (ns)  ss (ns)  ff (ns)  ss/tt  ff/tt
+========================  =======  =======  =======  =====  =====
+dfxtp_1 CLK to Q, rise    0.417    0.791    0.272    1.899  0.652
+dfxtp_1 CLK to Q, fall    0.375    0.697    0.245    1.861  0.653
+buf_2 A to X, rise        0.171    0.278    0.116    1.629  0.679
+buf_2 A to X, fall        0.192    0.318    0.140    1.661  0.728
+nand2_1 A to Y, rise      0.177    0.249    0.143    1.413  0.809
+nand2_1 A to Y, fall      0.142    0.274    0.088    1.932  0.621
+mux2_1 A0 to X, rise      0.227    0.391    0.152    1.722  0.668
+mux2_1 A0 to X, fall      0.388    0.804    0.237    2.072  0.610
+========================  =======  =======  =======  =====  =====
+
+We take the largest slow ratio, rounded up to 2.08, and the smallest fast
+ratio, 0.61, and keep the 10% of on-chip variation that a typical-only view
+gets on top. At ss_100C_1v60 the SRAMs' delays and checks are therefore
+derated by 2.08 x 1.10 = 2.29 late and 2.08 x 0.90 = 1.87 early, at
+ff_n40C_1v95 by 0.61 x 1.10 = 0.67 late and 0.61 x 0.90 = 0.55 early, and
+at the typical corner by 1.10 and 0.90. The layout flow times its slow and
+fast corners in one session, so it takes the slow late derate and the fast
+early derate at both. A read out of the 2 KB macro, 0.53 ns at tt with the
+largest load, becomes 1.21 ns at ss, still far inside the half cycle. Every
+slack through an SRAM rests on these scaled typical views and is an
+estimate.
+
 Clock. 3.5 ns of insertion delay against an estimated 2.6 ns for a trunk of
 about 1.5 mm and a tree below it, with little margin, is why the trunk is
 designed rather than left to the tree builder.
