@@ -669,13 +669,16 @@ mux2_1 A0 to X, fall      0.388    0.804    0.237    2.072  0.610
 ========================  =======  =======  =======  =====  =====
 
 We take the largest slow ratio, rounded up to 2.08, and the smallest fast
-ratio, 0.61, and keep the 10% of on-chip variation that a typical-only view
-gets on top. At ss_100C_1v60 the SRAMs' delays and checks are therefore
-derated by 2.08 x 1.10 = 2.29 late and 2.08 x 0.90 = 1.87 early, at
-ff_n40C_1v95 by 0.61 x 1.10 = 0.67 late and 0.61 x 0.90 = 0.55 early, and
-at the typical corner by 1.10 and 0.90. The layout flow times its slow and
-fast corners in one session, so it takes the slow late derate and the fast
-early derate at both. A read out of the 2 KB macro, 0.53 ns at tt with the
+ratio, 0.61. At each corner the side that binds there is scaled, with the
+10% of on-chip variation that a typical-only view gets on top: at
+ss_100C_1v60 the SRAMs' late delays and setup checks by 2.08 x 1.10 = 2.29,
+at ff_n40C_1v95 their early delays by 0.61 x 0.90 = 0.55. The other side
+keeps 1.10 late and 0.90 early, as at the typical corner, because sign-off
+counts a derate that shrinks a late delay or a check below the corner's own
+view as one that helps. Hold checks keep the view's values (-0.056 ns, which
+a scale would move by 6 ps at most). The layout flow times its slow and
+fast corners in one session, so it takes the slow late and the fast early
+derate at both. A read out of the 2 KB macro, 0.53 ns at tt with the
 largest load, becomes 1.21 ns at ss, still far inside the half cycle. Every
 slack through an SRAM rests on these scaled typical views and is an
 estimate.

@@ -111,6 +111,10 @@ export CLOCK_NET_SLEW = 0.38
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_repair.tcl
 export ROUTE_LAYER_ADJUSTMENTS = met1 0 met2 0 met3 0 met4 0
+# Slew is repaired after global routing with 10% in hand: on the routed
+# and extracted design, nets that the repair had left just under 0.5 ns at
+# the slow corner came out up to 3.5% over it.
+export SLEW_MARGIN = 10
 export SKIP_ANTENNA_REPAIR = 1
 export ANTENNA_DIODE = sky130_fd_sc_hd__diode_2
 export ANTENNA_MARGIN = 30
