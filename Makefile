@@ -115,9 +115,36 @@ power-sources: $(RESULTS)/2_floorplan.odb
 	@echo "$(POWER_SOURCES) matches the floorplan."
 
 # Whole sign-off run on the routed design
+SIGNOFF_OUT := $(BUILD)/signoff
+
 .PHONY: signoff-full
 signoff-full: $(FINAL_DEF) $(RESULTS)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff-full -j $(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/biarritz_swi -j $(NUM_CORES)
+
+# Worst paths of the signed-off layout: setup at the slow corner and hold at
+# the fast one, in both modes, from the sign-off run's database and
+# parasitics
+PATHS := $(BUILD)/paths
+PATHS_RUN := $(SIGNOFF_OUT)/biarritz_swi
+PATHS_SRAM_LIBS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_TT_1p8V_25C.lib)
+paths_corner_slow := ss_100C_1v60
+paths_corner_fast := ff_n40C_1v95
+OPEN_STA_EXE ?= $(shell command -v openroad)
+
+.PHONY: worst-paths
+worst-paths: $(foreach mode,func shift,$(foreach role,slow fast,$(PATHS)/$(mode)_$(role).txt))
+	cat $^
+
+$(PATHS)/%.txt: $(PATHS_RUN)/layout/final.odb scripts/worst_paths.tcl constraints/func.sdc constraints/shift.sdc
+	mkdir -p $(@D)
+	mode=$$(echo $* | cut -d_ -f1); role=$$(echo $* | cut -d_ -f2); \
+	corner=$(paths_corner_slow); [ $$role = slow ] || corner=$(paths_corner_fast); \
+	PATHS_ODB=$(PATHS_RUN)/layout/final.odb PATHS_SPEF=$(PATHS_RUN)/parasitics/$$corner.spef \
+	  PATHS_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(PATHS_SRAM_LIBS)" \
+	  PATHS_SDC=constraints/$$mode.sdc PATHS_ROLE=$$role PATHS_MODE=$$mode PATHS_REPORT=$@.tmp \
+	  $(OPEN_STA_EXE) -no_splash -threads $(NUM_CORES) -exit scripts/worst_paths.tcl > $(PATHS)/$*.log 2>&1 \
+	  || { tail -5 $(PATHS)/$*.log; exit 1; }
+	mv $@.tmp $@
 
 # Pictures of the placed and the routed design
 PICTURE_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
@@ -188,16 +215,33 @@ signoff-function:
 # What CI runs, in this order
 CI_STEPS := signoff-function flow-ci equiv
 
-.PHONY: ci
-ci:
+# $(1): steps that all run; the caller fails when any of them failed
+define run_steps
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	for step in $(1); do \
 	    echo "=== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
 	    else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
 	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	echo "$@: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+endef
+
+.PHONY: ci
+ci:
+	$(call run_steps,$(CI_STEPS))
+
+# Sign-off of both revisions from a clean checkout
+# Revision A is rebuilt to GDS and signed off, then the project's own checks
+# of its routed design run; revision B is made by its ECO on revision A's
+# routed database and goes the same way; the hand-off views of both come
+# last. Each step runs even when an earlier one failed.
+SIGNOFF_STEPS := signoff-full worst-paths check-final check-floorplan check-floorplan-fails \
+  revb-signoff revb-check handoff
+
+.PHONY: signoff
+signoff:
+	$(call run_steps,$(SIGNOFF_STEPS))
 
 # Scan shift and four-state reset simulations
 include tools/xsim.mk
