@@ -92,7 +92,10 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/clock_repair.tcl
 export CLOCK_TRUNK_CELL = sky130_fd_sc_hd__clkinv_16
 export CLOCK_TRUNK_INSET = 20
 export CLOCK_TRUNK_SPAN = 1000
-export CLOCK_TREE_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -max_slew 0.22
+# The tree aims at 0.18 ns of slew. At 0.22 ns, a layout rebuilt with
+# other SRAM derates came out 13 ps over the 3.5 ns insertion limit, its
+# latest branches padded with buf_1 and buf_2 stages behind a slow root net.
+export CLOCK_TREE_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -max_slew 0.18
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.15
 export SETUP_SLACK_MARGIN = 0.05
