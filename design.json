@@ -61,6 +61,7 @@
       "+test=workload",
       "+test=pix_reset",
       "+test=apb_reset",
+      "+test=apb_handshake",
       "+test=malformed",
       "+test=tracker",
       "+test=row_stall",

@@ -72,9 +72,10 @@ module swi_tb;
     .scan_out(scan_out)
   );
 
-  // Clocks: pclk runs at its own period with a phase that never lines up with pix_clk
+  // Clocks: pclk runs at its own period with a phase that never lines up with pix_clk. A test may slow pclk
+  // before power-on.
   real pix_period_ns;
-  localparam real PCLK_PERIOD_NS = 20.0;
+  real pclk_period_ns = 20.0;
   localparam real PCLK_PHASE_NS = 7.37;
 
   initial begin
@@ -88,7 +89,7 @@ module swi_tb;
   initial begin
     pclk = 1'b0;
     #(PCLK_PHASE_NS);
-    forever #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
+    forever #(pclk_period_ns / 2.0) pclk = ~pclk;
   end
 
   // Models and scoreboards
@@ -503,6 +504,30 @@ module swi_tb;
   always @(posedge pclk) begin
     if (presetn === 1'b0 && apb_pready === 1'b1 && pclk_cycle >= 2)
       fail("apb_pready is high while presetn is asserted");
+  end
+
+  // Our own master must keep to APB, so that no test passes or fails on a bus that APB does not allow. A transfer
+  // opens with a setup cycle and holds PSEL, address, direction and data until the cycle with PREADY.
+  bit master_seen;
+  bit master_open;
+  bit [46:0] master_bus;
+
+  always @(posedge pclk) begin
+    if (presetn !== 1'b1) begin
+      master_seen = 1'b0;
+    end else begin
+      if (master_seen && master_open) begin
+        if (apb_psel !== 1'b1 || apb_penable !== 1'b1)
+          fail("APB master left a transfer before PREADY or without an access phase");
+        if ({apb_pwrite, apb_paddr, apb_pwdata} !== master_bus)
+          fail("APB master changed address, direction or data within a transfer");
+      end else if (master_seen && apb_penable === 1'b1) begin
+        fail("APB master raised PENABLE without a setup cycle");
+      end
+      master_seen = 1'b1;
+      master_open = (apb_psel === 1'b1) && !(apb_penable === 1'b1 && apb_pready === 1'b1);
+      master_bus = {apb_pwrite, apb_paddr, apb_pwdata};
+    end
   end
 
   // Resets
@@ -1033,6 +1058,7 @@ module swi_tb;
       "workload": test_workload();
       "pix_reset": test_pix_reset();
       "apb_reset": test_apb_reset();
+      "apb_handshake": test_apb_handshake();
       "malformed": test_malformed();
       "tracker": test_tracker();
       "row_stall": test_row_stall();
@@ -1138,7 +1164,7 @@ module swi_tb;
         if (accesses[n].result.error || data !== accesses[n].new_value)
           fail($sformatf("map word %0d written after the reset ended: PSLVERR %0b, reads %08h, expected %08h",
                          accesses[n].word, accesses[n].result.error, data, accesses[n].new_value));
-      end else if (accesses[n].result.start_time > assert_time + 4 * PCLK_PERIOD_NS) begin
+      end else if (accesses[n].result.start_time > assert_time + 4 * pclk_period_ns) begin
         if (!accesses[n].result.error || data !== accesses[n].old_value)
           fail($sformatf("map word %0d written while pclk saw the reset: PSLVERR %0b, reads %08h, expected %08h",
                          accesses[n].word, accesses[n].result.error, data, accesses[n].old_value));
@@ -1530,6 +1556,74 @@ module swi_tb;
     idle_input(0);
     row_ready_random = 0;
     def_ready_random = 0;
+  endtask
+
+  // Register value that a read must return
+  function automatic bit [31:0] read_expected(int address);
+    int word_address;
+    word_address = address & 'h3FFC;
+    if (regs.is_map(word_address))
+      return tb_map[(word_address - ADDR_MODEL_MAP) >> 11][(word_address >> 2) & 511];
+    if (regs.is_counter(word_address))
+      return counter_expected(word_address);
+    if (word_address >= ADDR_VIEW_STATE && word_address < ADDR_VIEW_STATE + 4 * VIEWS)
+      return tracker.state_word((word_address - ADDR_VIEW_STATE) >> 2);
+    if (word_address == ADDR_STITCH_STATE)
+      return stitch.state_word();
+    return regs.read_config(word_address);
+  endfunction
+
+  // One access after an idle gap in which the bus shows the other direction, another address and other data. APB
+  // leaves these signals free while PSEL is low, so the slave must take only what the setup cycle shows.
+  task automatic access_after_idle(input bit write, input int address, input bit [31:0] wdata,
+                                   input int idle_address);
+    apb_result_t result;
+    bit want_error;
+    bit [31:0] want;
+    repeat (6) @(posedge pclk);
+    #(DRIVE_DELAY_NS);
+    apb_pwrite = !write;
+    apb_paddr = 14'(idle_address);
+    apb_pwdata = ~wdata;
+    void'(regs.decode(address, write, want_error));
+    apb_access(write, address, wdata, result);
+    if (result.aborted || result.error !== want_error) begin
+      fail($sformatf("APB %s of %04h after an idle bus ended with PSLVERR %0b, expected %0b",
+                     write ? "write" : "read", address, result.error, want_error));
+      return;
+    end
+    if (write) begin
+      if (!want_error)
+        apply_write(result);
+      return;
+    end
+    want = want_error ? 32'h0 : read_expected(address);
+    if (result.rdata !== want)
+      fail($sformatf("APB read of %04h after an idle bus returned %08h, expected %08h", address, result.rdata,
+                     want));
+  endtask
+
+  // pclk runs at 50 ns here. At 20 ns the register file takes a request only after its first pclk cycle, so held
+  // flops that load late or follow the bus still look right at the ports. Reads and writes alternate at changing
+  // addresses, first one at a time after an idle bus, then back to back, where the bus moves on while the
+  // acknowledge is still high.
+  task automatic test_apb_handshake();
+    bit writes[$];
+    int addresses[$];
+    bit [31:0] wdata[$];
+    writes = '{1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0};
+    addresses = '{ADDR_TRACK_THRESHOLD, ADDR_COMPARE_K, ADDR_VIEW_WINDOW + 4, ADDR_TRACK_THRESHOLD,
+                  ADDR_MODEL_MAP + 2048 + 4 * 77, ADDR_VIEW_WINDOW + 4, ADDR_COMPARE_K,
+                  ADDR_MODEL_MAP + 2048 + 4 * 77, ADDR_STITCH_DEFAULT, ADDR_ID, ADDR_MODEL_MAP + 2 * 2048 + 4 * 300,
+                  ADDR_STITCH_DEFAULT, ADDR_TRACK_GAIN, ADDR_MODEL_MAP + 2 * 2048 + 4 * 300, ADDR_ID,
+                  ADDR_TRACK_GAIN, ADDR_ROWS_DROPPED, ADDR_VIEW_STATE + 4, ADDR_VIEW_INIT + 8, ADDR_RADIUS_MAX,
+                  ADDR_RADIUS_MAX, ADDR_VIEW_INIT + 8};
+    wdata = '{32'h0000_0037, 32'h0, 32'h02A0_0170, 32'h0, 32'hA5C3_5A3C, 32'h0, 32'h0000_005A, 32'h0,
+              32'h0000_1D03, 32'h0, 32'h1234_5678, 32'h0, 32'h0000_0005, 32'h0, 32'h1, 32'h0, 32'h0, 32'h0,
+              32'h0960_3548, 32'h0, 32'h0000_0090, 32'h0};
+    foreach (addresses[n])
+      access_after_idle(writes[n], addresses[n], wdata[n], addresses[(n + addresses.size() - 1) % addresses.size()]);
+    back_to_back();
   endtask
 
   // One-beat rows with tlast, one a cycle
@@ -2139,6 +2233,8 @@ module swi_tb;
     epochs.push_back(epoch);
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (test_name == "apb_handshake")
+      pclk_period_ns = 50.0;
     pixel_reset_begin();
     epochs.delete(0);
     power_on();
