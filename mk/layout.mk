@@ -6,11 +6,15 @@
 FORCE:
 .PHONY: FORCE
 
+# The layout repeats exactly only at one thread count, so the flow's count
+# is fixed here and a NUM_CORES given to make for other steps leaves it.
+override FLOW_CORES := 8
+
 # Scripts that only read a finished layout (views, pictures) are left out, so
 # that editing them never reruns a stage.
 FLOW_FILES := mk/layout.mk tools/flow.mk flow/config.mk \
   $(filter-out flow/view_%.tcl flow/picture.tcl,$(wildcard flow/*.tcl))
-FLOW_SETTINGS = NUM_CORES=$(NUM_CORES) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
+FLOW_SETTINGS = FLOW_CORES=$(FLOW_CORES) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
   OPENROAD_EXE=$(OPENROAD_EXE)
 
 # $(1) stage, $(2) files hashed, $(3) order-only prerequisites
@@ -33,7 +37,7 @@ $(eval $(call stamp,gds,$(FLOW_FILES) scripts/gds_pin_shapes.py $(RESULTS)/6_fin
 # Stock flow
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW) \
-  NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE) OPENSTA_EXE=$(OPENSTA_EXE) \
+  NUM_CORES=$(FLOW_CORES) OPENROAD_EXE=$(OPENROAD_EXE) OPENSTA_EXE=$(OPENSTA_EXE) \
   FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC))
 
 # Netlist in, floorplan
