@@ -1069,8 +1069,80 @@ module swi_tb;
     endcase
   endtask
 
+  // SRAM port enables, counted by the SRAM models per macro type (0: 256x32, 1: 512x32)
+  typedef struct {
+    longint port0_writes [2];
+    longint port0_reads [2];
+    longint port1_reads [2];
+  } sram_counts_t;
+
+  function automatic sram_counts_t sram_counts();
+    sram_counts_t counts;
+    for (int kind = 0; kind < 2; kind++) begin
+      counts.port0_writes[kind] = longint'(sram_activity_pkg::port0_writes[kind]);
+      counts.port0_reads[kind] = longint'(sram_activity_pkg::port0_reads[kind]);
+      counts.port1_reads[kind] = longint'(sram_activity_pkg::port1_reads[kind]);
+    end
+    return counts;
+  endfunction
+
+  function automatic sram_counts_t sram_since(const ref sram_counts_t earlier);
+    sram_counts_t counts;
+    counts = sram_counts();
+    for (int kind = 0; kind < 2; kind++) begin
+      counts.port0_writes[kind] -= earlier.port0_writes[kind];
+      counts.port0_reads[kind] -= earlier.port0_reads[kind];
+      counts.port1_reads[kind] -= earlier.port1_reads[kind];
+    end
+    return counts;
+  endfunction
+
+  function automatic string sram_text(const ref sram_counts_t counts);
+    return $sformatf("256x32 port 0 %0d writes %0d reads, port 1 %0d reads; 512x32 port 0 %0d writes %0d reads, port 1 %0d reads",
+                     counts.port0_writes[0], counts.port0_reads[0], counts.port1_reads[0], counts.port0_writes[1],
+                     counts.port0_reads[1], counts.port1_reads[1]);
+  endfunction
+
+  // Enables per row of the workload. The 256x32 macros hold the line buffers, the row buffers and the record
+  // FIFO: 256 line-buffer writes, 111 line-buffer reads on each port at the workload's radii, 150 row-buffer
+  // writes and 146 row-buffer reads on each port. The FIFO adds one write and one read for each m_def beat,
+  // which may fall in different rows. The four model maps give 64 comparator reads each on port 1.
+  localparam int ROW_WRITES_256 = 256 + 150;
+  localparam int ROW_READS_256 = 111 + 146;
+  localparam int ROW_READS_512 = 4 * 64;
+
+  // The first two rows fill the pipeline: the remap of a row and the stitching of the row before run in the
+  // next row's input time.
+  localparam int PIPELINE_ROWS = 2;
+
+  sram_counts_t sram_row_before;
+  int sram_rows;
+  longint sram_fifo_writes;
+  longint sram_fifo_reads;
+
+  function automatic void sram_row_check(input int frame, input int row);
+    sram_counts_t counts;
+    counts = sram_since(sram_row_before);
+    sram_row_before = sram_counts();
+    sram_rows++;
+    if (sram_rows <= PIPELINE_ROWS)
+      return;
+    sram_fifo_writes += counts.port0_writes[0] - ROW_WRITES_256;
+    sram_fifo_reads += counts.port1_reads[0] - ROW_READS_256;
+    if (counts.port0_reads[0] != ROW_READS_256 || counts.port0_writes[0] < ROW_WRITES_256 ||
+        counts.port1_reads[0] < ROW_READS_256 || counts.port0_writes[1] != 0 || counts.port0_reads[1] != 0 ||
+        counts.port1_reads[1] != ROW_READS_512)
+      fail($sformatf("SRAM enables in the time of frame %0d row %0d: %s; expected 256x32 port 0 %0d writes and more, %0d reads, port 1 %0d reads and more; 512x32 port 1 %0d reads",
+                     frame, row, sram_text(counts), ROW_WRITES_256, ROW_READS_256, ROW_READS_256, ROW_READS_512));
+  endfunction
+
   // Two frames at one row every 280 cycles with m_row and m_def always ready
   task automatic test_workload();
+    sram_counts_t run_before;
+    sram_counts_t counts;
+    int rows;
+    int beats;
+    int beats_before;
     scene.add_defect(1, 10, 14, 60.0, 4.0, 10);
     scene.add_defect(1, 40, 41, 250.0, 8.0, 250);
     scene.add_defect(1, 70, 75, 171.0, 3.0, 20);
@@ -1078,13 +1150,43 @@ module swi_tb;
     scene.add_defect(2, 0, 3, 300.0, 6.0, 240);
     scene.add_defect(2, 50, 60, 20.0, 2.0, 10);
     scene.add_defect(2, 90, 92, 505.0, 10.0, 5);
+    run_before = sram_counts();
     learn_and_load();
+    counts = sram_since(run_before);
+    if (counts.port0_writes[1] != MAP_MACROS * MAP_WORDS || counts.port0_reads[1] != 0 || counts.port1_reads[1] != 0 ||
+        counts.port0_writes[0] != 0 || counts.port0_reads[0] != 0 || counts.port1_reads[0] != 0)
+      fail($sformatf("SRAM enables during the map load: %s; expected only %0d writes on 512x32 port 0", sram_text(counts),
+                     MAP_MACROS * MAP_WORDS));
+
+    // The aborted summary that leaves reset has passed the FIFO by now, so it counts before the window.
     measuring = 1'b1;
-    send_frame(1, FRAME_ROWS);
-    send_frame(2, FRAME_ROWS);
+    run_before = sram_counts();
+    beats_before = records_seen + summaries_seen;
+    sram_row_before = run_before;
+    sram_rows = 0;
+    sram_fifo_writes = 0;
+    sram_fifo_reads = 0;
+    for (int frame = 1; frame <= 2; frame++)
+      for (int row = 0; row < FRAME_ROWS; row++) begin
+        send_good_row(frame, row, row == 0);
+        sram_row_check(frame, row);
+      end
     idle_input(0);
     drain();
     measuring = 1'b0;
+
+    // whole run, the last rows' remap and stitching included
+    counts = sram_since(run_before);
+    rows = 2 * FRAME_ROWS;
+    beats = records_seen + summaries_seen - beats_before;
+    if (counts.port0_writes[0] != rows * ROW_WRITES_256 + beats || counts.port0_reads[0] != rows * ROW_READS_256 ||
+        counts.port1_reads[0] != rows * ROW_READS_256 + beats || counts.port0_writes[1] != 0 ||
+        counts.port0_reads[1] != 0 || counts.port1_reads[1] != rows * ROW_READS_512)
+      fail($sformatf("SRAM enables over %0d rows and %0d m_def beats: %s", rows, beats, sram_text(counts)));
+    if (sram_fifo_writes > beats || sram_fifo_reads > beats)
+      fail($sformatf("%0d and %0d SRAM enables beyond the row figures, for %0d m_def beats", sram_fifo_writes,
+                     sram_fifo_reads, beats));
+    info($sformatf("SRAM enables over %0d rows and %0d m_def beats: %s", rows, beats, sram_text(counts)));
     $display("FIGURE row_cycles %0d", longest_row_interval);
     $display("FIGURE input_stall_cycles %0d", input_stall_cycles);
     $display("FIGURE row_latency_cycles %0d", longest_row_latency);

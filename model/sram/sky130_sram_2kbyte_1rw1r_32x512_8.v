@@ -1,5 +1,8 @@
 // Behavioural model of the kit's 512x32 dual-port SRAM (port 0 read-write, port 1 read-only)
 
+// path from the project root, where every build runs
+`include "model/sram/sram_activity_pkg.sv"
+
 module sky130_sram_2kbyte_1rw1r_32x512_8 (
 `ifdef USE_POWER_PINS
   inout  wire        vccd1,
@@ -44,6 +47,23 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   always @(posedge clk1) begin
     port1_select <= !csb1;
     port1_address <= addr1;
+  end
+
+  // activity counts
+  always @(posedge clk0) begin
+    if (!csb0) begin
+      if (!web0) begin
+        sram_activity_pkg::port0_writes[sram_activity_pkg::SRAM_512X32]++;
+      end else begin
+        sram_activity_pkg::port0_reads[sram_activity_pkg::SRAM_512X32]++;
+      end
+    end
+  end
+
+  always @(posedge clk1) begin
+    if (!csb1) begin
+      sram_activity_pkg::port1_reads[sram_activity_pkg::SRAM_512X32]++;
+    end
   end
 
   // At the falling edge port 0 writes first and then both ports read. Read data
