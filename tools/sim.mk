@@ -11,6 +11,8 @@ BENCH_TOP := $(call bench_json,d["bench"]["top"])
 BENCH_PERIOD := $(call bench_json,d["clocks"][0]["period_ns"])
 BENCH_SRAM := $(wildcard model/sram/*.v)
 BENCH_SOURCES := $(BENCH_SRAM) $(BENCH_RTL) $(BENCH_FILES)
+# The SRAM models include their activity package, which no file list names
+BENCH_INCLUDES := $(wildcard model/sram/*.sv)
 BENCH_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=\#0
 
 # One line per run: its plusargs, as design.json lists them
@@ -35,7 +37,7 @@ BENCH_EXE := build/bench/obj/V$(BENCH_TOP)
 
 bench-build: $(BENCH_EXE)
 
-$(BENCH_EXE): $(BENCH_SOURCES) design.json tools/sim.mk
+$(BENCH_EXE): $(BENCH_SOURCES) $(BENCH_INCLUDES) design.json tools/sim.mk
 	mkdir -p build/bench
 	verilator --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	    $(BENCH_DEFINES) $(BENCH_INC) --top-module $(BENCH_TOP) --Mdir build/bench/obj -o V$(BENCH_TOP) \
@@ -58,7 +60,7 @@ bench: $(BENCH_EXE)
 # The simulator compiles and runs each run at once, in four states
 BENCH_SIM_SEED ?= 1
 
-build/bench-sim/files.f: $(BENCH_SOURCES) design.json tools/sim.mk
+build/bench-sim/files.f: $(BENCH_SOURCES) $(BENCH_INCLUDES) design.json tools/sim.mk
 	mkdir -p build/bench-sim
 	{ echo "--timescale 1ns/1ps"; echo "-DFUNCTIONAL"; echo "-DUNIT_DELAY=#0"; \
 	  for i in $(BENCH_INC); do echo "$$i"; done; \
