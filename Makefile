@@ -237,7 +237,7 @@ ci:
 # routed database and goes the same way; the hand-off views of both come
 # last. Each step runs even when an earlier one failed.
 SIGNOFF_STEPS := signoff-full worst-paths check-final check-floorplan check-floorplan-fails \
-  revb-signoff revb-check handoff
+  revb-signoff revb-check handoff handoff-check handoff-check-fails
 
 .PHONY: signoff
 signoff:

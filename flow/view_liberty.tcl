@@ -8,8 +8,6 @@ foreach lib $::env(VIEW_LIBS) {
 }
 read_def $::env(VIEW_DEF)
 read_spef $::env(VIEW_SPEF)
-
-set ::clock_tree_built 1
-source $::env(VIEW_SDC)
+read_sdc $::env(VIEW_SDC)
 
 write_timing_model -library_name biarritz_swi_$::env(VIEW_CORNER) -cell_name biarritz_swi $::env(VIEW_OUTPUT)
