@@ -519,6 +519,69 @@ u_model_map_0 to u_model_map_3      sky130_sram_2kbyte_1rw1r_32x512_8   APB writ
 u_record_fifo                       sky130_sram_1kbyte_1rw1r_32x256_8   record writes           m_def reads
 ==================================  ==================================  ======================  ======================
 
+Accesses per row
+~~~~~~~~~~~~~~~~
+
+The power estimate needs to know how often each macro port is enabled. A port
+is enabled (chip select active) only for a read or a write that its unit
+needs, so the counts follow from the data flow of one row. The table gives
+them for a good row in normal operation with L = 4. Row n uses line buffer
+n mod 2 and one of the two row buffers. The other buffer of each pair is not
+enabled for that row.
+
+==================================  ================================  ======================
+Macro                               Port 0 (read-write)               Port 1 (read)
+==================================  ================================  ======================
+Line buffer of the row              256 writes (input), 3 to 117      3 to 117 reads (remap)
+                                    reads (remap)
+Row buffer of the row               150 writes (remap), 146 reads     146 reads (stitcher)
+                                    (stitcher)
+u_model_map_0 to u_model_map_3      none                              64 reads each
+                                                                      (comparator)
+u_record_fifo                       1 write per record or summary     1 read per record or
+                                                                      summary
+==================================  ================================  ======================
+
+The remap reads the line buffer on both ports at once, one word on each. For
+each view it makes one probe fetch, one fetch for its first group and one for
+every two-word move of its window, and a fetch whose word lies beyond word 255
+(word 254 on port 1) is not made. A view of radius r pixels thus takes about
+2 + 0.233 r reads on each port, from 1 (radius 0 at the end of the row) to 39
+(r = 160), so a row takes 3 to 117. In the workload every view has a radius of
+about 150 pixels, and each row takes 111 reads on each port.
+
+The row-buffer counts do not depend on the data. The remap writes 50 words a
+view, and the stitcher loads 18 word pairs for the view heads and tails and
+then reads one pair for each of the 128 beats. The comparator reads each model
+map once for every second beat, 64 words a row. Port 0 of the model maps is
+enabled only by APB, once for each access to a word of that macro. Each record
+or summary is written into the record FIFO once and read once, so its two
+ports make as many accesses as m_def sends beats.
+
+Rows that are malformed or dropped make fewer accesses, never more. A short
+row writes only its beats, a row dropped at the input writes nothing, and a
+row that is not remapped adds no remap or stitcher accesses.
+
+For the activity of one macro, the counts are spread over two line periods
+(560 cycles), because the buffers of a pair take turns. At the workload's 111
+reads a row that gives the following duty per cycle:
+
+==================  ==========  ==========
+Macro               Port 0      Port 1
+==================  ==========  ==========
+Line buffer         0.655       0.198
+Row buffer          0.529       0.261
+Model map           0           0.229
+Record FIFO         below 0.01  below 0.01
+==================  ==========  ==========
+
+By macro type, a row of the workload enables the 256x32 macros 406 times for
+writes and 257 times for reads on port 0, and 257 times on port 1, plus one
+record FIFO write and one read for each m_def beat. It enables the 512x32
+macros 256 times on port 1. The SRAM models count their enables by macro
+type, and the testbench checks these totals row by row in its workload run,
+and the map load's 2,048 port 0 writes before it.
+
 Sizing
 ------
 
@@ -586,7 +649,7 @@ tlast, tdata[31] down to tdata[0]), an empty slot, the s_pix group (tvalid,
 tready, tlast, tuser, tdata[31] down to tdata[0]), an empty slot, pix_clk at
 the edge's midpoint, an empty slot, and the m_row group in the s_pix order.
 That is 111 slots, 1,110 um of the 2,908 um edge, and the south end is left
-free. The north edge carries pclk, the resets, APB and scan, 106 pins.
+free. The north edge carries pclk, the resets, APB and scan, 104 pins.
 
 Clock tree
 ~~~~~~~~~~
@@ -705,6 +768,24 @@ the outline, and touches at most 4% of the instances. The m_def port flops
 stay in the east strip where revision A placed them. Their nets are rerouted
 south along the 150 um strip, which holds no macro, with buffers on free sites
 of the strip where a net is long.
+
+Cells touched by the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B may touch at most 4% of revision A's cells. The count is taken
+over revision A's routed database: every standard cell placed in its rows
+(logic, flops, clock tree cells, buffers and antenna diodes), while fill
+cells, tap cells and the nine macros are left out. This is the sign-off
+command's placed_cells figure of revision A. A cell is touched when revision
+B adds it, removes it, gives it another master or moves it, as the
+command's frozen check counts them (cells_added, cells_removed,
+cells_resized and cells_moved against revision A's routed layout). Fill is
+put back around the new cells and does not count. Revision B's own run
+recovers revision A's count as placed_cells - cells_added + cells_removed,
+which includes the few antenna diodes that the ECO adds, because the frozen
+check does not count those as added. At about 47,300 cells the limit is
+some 1,890 touched cells, against the 140 to 250 that the route of the 35
+m_def nets needs.
 
 How the m_def route is expected to be made
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
