@@ -113,7 +113,29 @@ REVB_CHECK = NUM_CORES=$(REVB_THREADS) REVB_FROM=$(REVB_FROM) REVB_CHAINS=$(REVB
 REVB_NETLIST = SCAN_SIM_DEF=$(REVB_RESULTS)/6_final.def SCAN_SIM=$(REVB)/scan-sim SCAN_SIM_CHAINS=$(REVB_CHAINS)
 
 .PHONY: revb-check revb-check-clock revb-check-scan revb-check-reset revb-budgets revb-budgets-fails
-revb-check: revb-budgets revb-budgets-fails revb-check-clock revb-check-scan revb-check-reset
+revb-check: revb-budgets revb-budgets-fails revb-pins revb-pins-fails revb-check-clock revb-check-scan revb-check-reset
+
+# The m_def pins of revision B's layout in the specification's order and
+# place, which the frozen table excepts; the check must fail on revision A's
+.PHONY: revb-pins revb-pins-fails
+REVB_PINS := $(REVB)/pins
+
+$(REVB_PINS)/%_pins.txt: scripts/handoff_pins.py
+	mkdir -p $(@D)
+	python3 scripts/handoff_pins.py --def $(if $(filter revB,$*),$(REVB_RESULTS),$(REVB_FROM))/6_final.def \
+	  --out $@ --title "pin order of $*"
+$(REVB_PINS)/revB_pins.txt: $(REVB_RESULTS)/6_final.def
+$(REVB_PINS)/revA_pins.txt: $(REVB_FROM)/6_final.def
+
+revb-pins: $(REVB_PINS)/revB_pins.txt
+	python3 scripts/revb_pins.py --pins $<
+
+revb-pins-fails: $(REVB_PINS)/revA_pins.txt
+	if python3 scripts/revb_pins.py --pins $< > $(REVB_PINS)/fails.log; then \
+	  cat $(REVB_PINS)/fails.log; echo "The pin check passed revision A's pins."; exit 1; \
+	fi
+	tail -1 $(REVB_PINS)/fails.log
+	@echo "The pin check failed on revision A's pins, as it must."
 
 # Stream budgets of revision B's functional SDC
 # Sign-off binds revision A's locked stream budgets ahead of revision B's
