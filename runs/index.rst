@@ -108,3 +108,43 @@ means the stage did not produce that figure.
      - 0
      - 528,409 um2 cells
      - full-2
+   * - SRAM corner derates, slew margin
+     - fd17c3c
+     - routed, filled, GDS
+     - +0.406
+     - 0
+     - +0.125
+     - 0
+     - 0
+     - 545,596 um2 cells; clock check fails (3.513 ns)
+     - full-3
+   * - clock tree at 0.18 ns slew
+     - 2c4c452
+     - routed, filled, GDS
+     - +0.458
+     - 0
+     - +0.121
+     - 0
+     - 0
+     - 528,367 um2 cells
+     - full-3
+   * - hand-off views, timing outside sign-off
+     - f2c421c (on full-2 and full-3 layouts)
+     - views
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 0.54 ps largest difference
+     - handoff-1
+   * - revision B ECO
+     - 39a7e53
+     - routed, filled, GDS
+     - +0.458
+     - 0
+     - +0.121
+     - 0
+     - 0
+     - 0.51% of cells touched
+     - revb-1
