@@ -1,0 +1,247 @@
+Biarritz-SWI integration notes
+==============================
+
+Biarritz-SWI is delivered as a hard block: one flat sky130hd layout of
+1,943.04 x 2,907.68 um with nine SRAM macros, clocked by pix_clk at 75 MHz
+and by the APB clock pclk at 50 MHz. Its stream pins face the SoC's stream
+crossbar on the east edge, and pclk, the resets, APB and scan come in on the
+north edge. Signals use met1 to met4 only, and met5 carries the block's
+supply straps, which continue the top's. This note gives the chip team what
+it needs to place, power, time and test the block. Ports and registers are
+described in the Biarritz-SWI interface document.
+
+Figures name the run that made them. Sign-off figures are those of run
+full-2, the whole sign-off run of revision A, and the hand-off figures are
+those of run handoff-1, which built the views of the same layout and timed
+them again outside the sign-off command.
+
+Hand-off views
+--------------
+
+``make handoff`` writes one folder for each revision, build/handoff/revA and
+build/handoff/revB. Every file is made from that revision's routed layout,
+and every corner in a session of its own.
+
+==================================  ==============================================================
+File                                Content
+==================================  ==============================================================
+biarritz_swi.gds                    Layout with fill, pin shapes on drawn metal
+biarritz_swi.lef                    Abstract: pins in that revision's order, obstructions on
+                                    met1 to met4, supply pins on met5
+biarritz_swi.v                      Netlist of the routed block, antenna diodes included, fill and
+                                    taps left out
+biarritz_swi_CORNER.spef            Parasitics of the routed block at CORNER
+biarritz_swi_CORNER.lib             Timing model at CORNER, functional mode
+biarritz_swi_MODE_CORNER.sdc        Constraints of MODE (func or shift) at CORNER
+biarritz_swi_pins.txt               Pin order, edge, layer and position of every signal pin
+revb.tcl                            Revision B only: the ECO script that made it from revision A
+==================================  ==============================================================
+
+============  ==========  ====================  ===================
+Corner        Parasitics  SRAM derates          Used for
+============  ==========  ====================  ===================
+ss_100C_1v60  max RC      slow (late x 2.288)   setup
+tt_025C_1v80  nominal     typical (0.90, 1.10)  power, clock slew
+ff_n40C_1v95  min RC      fast (early x 0.549)  hold
+============  ==========  ====================  ===================
+
+The parasitics are extracted as sign-off extracts them: the kit's RC rules
+of each corner, and the kit's nominal via resistances at every corner.
+
+Timing the block
+~~~~~~~~~~~~~~~~
+
+The SDC of each mode and corner stands alone. It needs no other file and no
+variable, and its port delays are plain numbers counted from the clock's edge
+at the block's pin. A plain OpenSTA session reads the netlist, the corner's
+SPEF, the kit's sky130_fd_sc_hd Liberty of that corner, the kit's typical
+Liberty of the two SRAMs and the SDC, as in this example at the slow corner:
+
+.. code-block:: tcl
+
+   read_liberty sky130_fd_sc_hd__ss_100C_1v60.lib
+   read_liberty sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+   read_liberty sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+   read_verilog biarritz_swi.v
+   link_design biarritz_swi
+   read_spef biarritz_swi_ss_100C_1v60.spef
+   read_sdc biarritz_swi_func_ss_100C_1v60.sdc
+   set sta_recovery_removal_checks_enabled 1
+   set sta_gated_clock_checks_enabled 1
+   report_worst_slack -max
+
+Sign-off also counts recovery, removal and clock-gating checks, so the two
+variables must be set to reproduce its figures. Such a session reproduced
+every sign-off slack of run full-2 within 0.3 ps, in both modes at all three
+corners, at every port path as well (run handoff-1; ``make handoff-check``
+repeats it).
+
+======  =============  ===================  =====================
+Mode    Corner         Worst setup slack    Worst hold slack
+======  =============  ===================  =====================
+func    ss_100C_1v60   0.360 ns             0.269 ns
+func    tt_025C_1v80   4.346 ns             0.207 ns
+func    ff_n40C_1v95   4.892 ns             0.112 ns
+shift   ss_100C_1v60   9.231 ns             0.303 ns
+shift   tt_025C_1v80   11.110 ns            0.230 ns
+shift   ff_n40C_1v95   11.847 ns            0.112 ns
+======  =============  ===================  =====================
+
+The timing models are written from the functional SDC without its driving
+cells, since the top's own drivers take their place. They hold the block's
+paths from and to its pins with the clock insertion inside, so a top that
+uses them sees the block's registers where they really are.
+
+The SDCs are written out flat by the timer, so they carry no comments. Their
+exceptions, all bounds on asynchronous paths, are these:
+
+==========================================  ==========================================================
+Exception                                   Reason
+==========================================  ==========================================================
+set_case_analysis on scan_en and test_mode  Both 0 in functional mode and 1 in scan shift
+set_max_delay 13.333 -ignore_clock_latency  pclk and pix_clk are asynchronous. The APB handshake
+between pclk and pix_clk, both ways         crosses into synchronizers, and its held address and data
+                                            are read only once the synchronized request qualifies
+                                            them, so each direction is bounded to one pix_clk period.
+set_max_delay 13.333 -ignore_clock_latency  Both resets assert asynchronously and are released through
+from pix_rst_n and presetn                  two-flop synchronizers, so they are bounded rather than
+                                            timed against a clock.
+set_false_path -hold on the same paths      Hold has no meaning between asynchronous clocks or on an
+                                            asynchronous input.
+==========================================  ==========================================================
+
+Scan shift keeps the same bounds of 13.333 ns. Its chains never mix clocks,
+but the clock gates' enables and the handshake still cross between the
+domains, and the tester holds the resets off while it shifts.
+
+Port timing
+~~~~~~~~~~~
+
+Every stream and APB port is registered at the boundary. The crossbar's
+budgets are counted from the mean arrival of pix_clk at the block's
+registers: stream inputs arrive 5.3 ns after that edge, and outputs must be
+valid 5.0 ns before the next one (7.0 and 6.9 ns in revision B). APB has
+9.0 ns each way against pclk. In the SDC each budget is resolved on the
+routed layout at the register whose clock arrives nearest the mean, late
+arrival for -max and early for -min. At the slow corner, for example, an
+s_pix input gets 5.3 + 3.176 = 8.476 ns of -max input delay and an m_row
+output 5.0 - 3.176 = 1.824 ns of -max output delay (run handoff-1).
+
+Pin order
+---------
+
+East-edge pins are on met3 at a 10 um pitch, north-edge pins on met2 at
+about 10 um. biarritz_swi_pins.txt of each revision lists every pin with its
+position, from north to south on the east edge and from west to east on the
+north edge. In revision A (run handoff-1):
+
+=====================================================  ============  ====================
+East edge, north to south                              Pins          Centres (y, um)
+=====================================================  ============  ====================
+m_def_tvalid, m_def_tready, m_def_tlast,               35            2,183.84 to 1,843.84
+m_def_tdata[31] down to m_def_tdata[0]
+empty slot
+s_pix_tvalid, s_pix_tready, s_pix_tlast, s_pix_tuser,  36            1,823.84 to 1,473.84
+s_pix_tdata[31] down to s_pix_tdata[0]
+empty slot, pix_clk, empty slot                        1             1,453.84
+m_row_tvalid, m_row_tready, m_row_tlast, m_row_tuser,  36            1,433.84 to 1,083.84
+m_row_tdata[31] down to m_row_tdata[0]
+=====================================================  ============  ====================
+
+Revision B keeps every pin of revision A except the m_def group, which moves
+to the south end of the east edge: m_def_tdata[0] at y = 380.00 um down to
+m_def_tdata[31], then m_def_tlast, m_def_tready and m_def_tvalid at 40.00 um
+from the south-east corner, at the same pitch and layer (run handoff-1, on
+the revision B layout of that date). The north edge holds 104 pins in both
+revisions: pclk, presetn, pix_rst_n, APB, scan_en, test_mode, scan_in and
+scan_out.
+
+Clocks
+------
+
+pix_clk enters at the middle of the east edge, goes through a two-inverter
+trunk to the centre of the core and reaches 8,647 register and 18 macro
+clock pins. For balancing with the crossbar's ports, the top should treat
+the block's pix_clk pin as a sink whose registers clock this late:
+
+=============  ======================  ==============  ==============
+Corner         Arrival at the mean     Earliest pin    Latest pin
+               register, early/late
+=============  ======================  ==============  ==============
+ss_100C_1v60   2.874 / 3.176 ns        2.888 ns        3.349 ns
+tt_025C_1v80   1.621 / 1.792 ns
+ff_n40C_1v95   1.080 / 1.194 ns
+=============  ======================  ==============  ==============
+
+At the slow corner the insertion delay is 3.349 ns and the skew 0.461 ns
+over all 8,665 pins, against the specification's 3.5 and 0.7 ns. These come
+from the project's clock check on the hand-off parasitics (run handoff-1);
+the same check on the router's own parasitics gave 3.238 and 0.443 ns (run
+full-2). The arrivals at the mean register come from the same sessions that
+resolve the port delays. pclk reaches its registers 0.797 to 0.881 ns after
+its pin at the slow corner.
+
+Power grid
+----------
+
+The block is powered from the top's met5 straps, which run east to west
+across it. Their pitch and offset are the top's: a VPWR and a VGND strap
+every 60 um each, 3.2 um wide, VGND 30 um above VPWR, the first VPWR strap
+centred 30 um above the core's south edge (y = 40.88 um in the block), the
+last VGND strap at y = 2,890.88 um, 48 of each. The block takes its supply
+only at the west and east ends of these straps, where the LEF has its VPWR
+and VGND pins (1.6 x 3.2 um on met5 at each die edge). Inside, met4 straps
+of 1.6 um every 30 um carry it down to the met1 rails, and the met5 straps drop
+onto the SRAMs' vccd1 and vssd1 pins on met4 where they cross them.
+
+The specification allows the block 3% of the 1.8 V supply, 54 mV, of static
+drop per rail. Fed at the strap ends, run full-2 measured 4.09 mV on VPWR
+(0.23%) and 3.39 mV on VGND (0.19%) at the typical corner, both worst at
+u_line_buf_0. The block thus uses about 8% of its allowance, and the rest is
+left to the top's grid up to the strap ends.
+
+Power
+-----
+
+On the workload of the testbench (one row every 280 cycles at 75 MHz) the
+block draws 104.8 mW at the typical corner, about 58 mA at 1.8 V (run
+full-2). The nine SRAMs are counted at 4 mW for each 256x32 macro and 5 mW
+for each 512x32 macro, 40 mW in all.
+
+Reset and scan
+--------------
+
+pix_rst_n and presetn are active low, asserted asynchronously and released
+through a two-flop synchronizer in their own domain. The top can assert them
+at any time. It must hold scan_en and test_mode low in normal operation.
+
+=====================  ===========  ==========  ============================================
+Mode                   test_mode    scan_en     Effect
+=====================  ===========  ==========  ============================================
+Function               0            0           Normal operation
+Shift                  1            1           Every scan flop takes its scan input, every
+                                                clock gate is open, reset synchronizers are
+                                                bypassed
+Capture                1            0           Functional paths, synchronizers bypassed, so
+                                                the reset pins drive the flops directly
+=====================  ===========  ==========  ============================================
+
+Scan uses mux-D scan flops in eight chains. Chains 0 to 6 run from
+scan_in[0..6] to scan_out[0..6] on pix_clk, five of 1,235 flops and two of
+1,236. Chain 7 runs from scan_in[7] to scan_out[7] on pclk with 137 flops
+(layout of run full-2). Chains never mix clocks. Shift is timed at 40 ns
+(25 MHz) on both clocks, and the reset pins must be held inactive while
+shifting. Capture has no SDC of its own. Every chain was flushed in simulation on the final netlist (run
+full-2).
+
+Estimates
+---------
+
+The kit has typical views only for the SRAMs. Their delays and checks at the
+slow and fast corners are the typical ones scaled by the standard cells'
+ratio: late delays and setup checks by 2.08 x 1.10 = 2.288 at the slow
+corner, early delays by 0.61 x 0.90 = 0.549 at the fast corner, and 0.90 and
+1.10 otherwise. Every slack through an SRAM, the timing models' arcs through
+them and the clock figures at their clock pins are estimates to that extent.
+The SRAMs' power is the specification's figure, not a measurement, and so
+the drop figures rest on it too.
