@@ -10,10 +10,9 @@ supply straps, which continue the top's. This note gives the chip team what
 it needs to place, power, time and test the block. Ports and registers are
 described in the Biarritz-SWI interface document.
 
-Figures name the run that made them. Sign-off figures are those of run
-full-2, the whole sign-off run of revision A, and the hand-off figures are
-those of run handoff-1, which built the views of the same layout and timed
-them again outside the sign-off command.
+Figures name the run that made them. They come from run release-1.0, one
+``make signoff`` from a clean checkout, which signed off both revisions,
+built their views and timed the views again outside the sign-off command.
 
 Hand-off views
 --------------
@@ -72,19 +71,22 @@ Liberty of the two SRAMs and the SDC, as in this example at the slow corner:
 
 Sign-off also counts recovery, removal and clock-gating checks, so the two
 variables must be set to reproduce its figures. Such a session reproduced
-every sign-off slack of run full-2 within 0.3 ps, in both modes at all three
-corners, at every port path as well (run handoff-1; ``make handoff-check``
-repeats it).
+every sign-off slack of both revisions within 0.39 ps, in both modes at all
+three corners, at every port path as well (run release-1.0; ``make
+handoff-check`` repeats it). The table gives revision A's figures; revision
+B's differ only at its ports (stream budgets of 7.0 and 6.9 ns), with a
+worst setup slack of 0.458 ns at ss and 3.124 ns at tt, and hold of
+0.121 ns at ff.
 
 ======  =============  ===================  =====================
 Mode    Corner         Worst setup slack    Worst hold slack
 ======  =============  ===================  =====================
-func    ss_100C_1v60   0.360 ns             0.269 ns
-func    tt_025C_1v80   4.346 ns             0.207 ns
-func    ff_n40C_1v95   4.892 ns             0.112 ns
-shift   ss_100C_1v60   9.231 ns             0.303 ns
-shift   tt_025C_1v80   11.110 ns            0.230 ns
-shift   ff_n40C_1v95   11.847 ns            0.112 ns
+func    ss_100C_1v60   0.458 ns             0.298 ns
+func    tt_025C_1v80   4.198 ns             0.233 ns
+func    ff_n40C_1v95   4.790 ns             0.121 ns
+shift   ss_100C_1v60   9.227 ns             0.298 ns
+shift   tt_025C_1v80   11.151 ns            0.233 ns
+shift   ff_n40C_1v95   11.874 ns            0.121 ns
 ======  =============  ===================  =====================
 
 The timing models are written from the functional SDC without its driving
@@ -124,8 +126,9 @@ valid 5.0 ns before the next one (7.0 and 6.9 ns in revision B). APB has
 9.0 ns each way against pclk. In the SDC each budget is resolved on the
 routed layout at the register whose clock arrives nearest the mean, late
 arrival for -max and early for -min. At the slow corner, for example, an
-s_pix input gets 5.3 + 3.176 = 8.476 ns of -max input delay and an m_row
-output 5.0 - 3.176 = 1.824 ns of -max output delay (run handoff-1).
+s_pix input of revision A gets 5.3 + 3.223 = 8.523 ns of -max input delay
+and an m_row output 5.0 - 3.223 = 1.777 ns of -max output delay (run
+release-1.0).
 
 Pin order
 ---------
@@ -133,7 +136,7 @@ Pin order
 East-edge pins are on met3 at a 10 um pitch, north-edge pins on met2 at
 about 10 um. biarritz_swi_pins.txt of each revision lists every pin with its
 position, from north to south on the east edge and from west to east on the
-north edge. In revision A (run handoff-1):
+north edge. In revision A (run release-1.0):
 
 =====================================================  ============  ====================
 East edge, north to south                              Pins          Centres (y, um)
@@ -151,8 +154,8 @@ m_row_tdata[31] down to m_row_tdata[0]
 Revision B keeps every pin of revision A except the m_def group, which moves
 to the south end of the east edge: m_def_tdata[0] at y = 380.00 um down to
 m_def_tdata[31], then m_def_tlast, m_def_tready and m_def_tvalid at 40.00 um
-from the south-east corner, at the same pitch and layer (run handoff-1, on
-the revision B layout of that date). The north edge holds 104 pins in both
+from the south-east corner, at the same pitch and layer (run release-1.0,
+which also checks them with ``make revb-pins``). The north edge holds 104 pins in both
 revisions: pclk, presetn, pix_rst_n, APB, scan_en, test_mode, scan_in and
 scan_out.
 
@@ -168,18 +171,19 @@ the block's pix_clk pin as a sink whose registers clock this late:
 Corner         Arrival at the mean     Earliest pin    Latest pin
                register, early/late
 =============  ======================  ==============  ==============
-ss_100C_1v60   2.874 / 3.176 ns        2.888 ns        3.349 ns
-tt_025C_1v80   1.621 / 1.792 ns
-ff_n40C_1v95   1.080 / 1.194 ns
+ss_100C_1v60   2.916 / 3.223 ns        2.928 ns        3.268 ns
+tt_025C_1v80   1.624 / 1.795 ns
+ff_n40C_1v95   1.070 / 1.183 ns
 =============  ======================  ==============  ==============
 
-At the slow corner the insertion delay is 3.349 ns and the skew 0.461 ns
-over all 8,665 pins, against the specification's 3.5 and 0.7 ns. These come
-from the project's clock check on the hand-off parasitics (run handoff-1);
-the same check on the router's own parasitics gave 3.238 and 0.443 ns (run
-full-2). The arrivals at the mean register come from the same sessions that
-resolve the port delays. pclk reaches its registers 0.797 to 0.881 ns after
-its pin at the slow corner.
+The table gives revision A. At the slow corner its insertion delay is
+3.268 ns and its skew 0.340 ns over all 8,665 pins, against the
+specification's 3.5 and 0.7 ns; revision B, whose clock network is
+unchanged, gives 3.271 ns and 0.340 ns, and its arrivals at the mean
+register are at most 6 ps later. These come from the project's clock check
+on the hand-off parasitics (run release-1.0). The arrivals at the mean
+register come from the same sessions that resolve the port delays. pclk
+reaches its registers 0.765 to 0.846 ns after its pin at the slow corner.
 
 Power grid
 ----------
@@ -195,8 +199,8 @@ of 1.6 um every 30 um carry it down to the met1 rails, and the met5 straps drop
 onto the SRAMs' vccd1 and vssd1 pins on met4 where they cross them.
 
 The specification allows the block 3% of the 1.8 V supply, 54 mV, of static
-drop per rail. Fed at the strap ends, run full-2 measured 4.09 mV on VPWR
-(0.23%) and 3.39 mV on VGND (0.19%) at the typical corner, both worst at
+drop per rail. Fed at the strap ends, run release-1.0 measured 4.09 mV on
+VPWR (0.23%) and 3.40 mV on VGND (0.19%) at the typical corner, both worst at
 u_line_buf_0. The block thus uses about 8% of its allowance, and the rest is
 left to the top's grid up to the strap ends.
 
@@ -204,8 +208,8 @@ Power
 -----
 
 On the workload of the testbench (one row every 280 cycles at 75 MHz) the
-block draws 104.8 mW at the typical corner, about 58 mA at 1.8 V (run
-full-2). The nine SRAMs are counted at 4 mW for each 256x32 macro and 5 mW
+block draws 104.9 mW at the typical corner, about 58 mA at 1.8 V (run
+release-1.0). The nine SRAMs are counted at 4 mW for each 256x32 macro and 5 mW
 for each 512x32 macro, 40 mW in all.
 
 Reset and scan
@@ -229,10 +233,10 @@ Capture                1            0           Functional paths, synchronizers 
 Scan uses mux-D scan flops in eight chains. Chains 0 to 6 run from
 scan_in[0..6] to scan_out[0..6] on pix_clk, five of 1,235 flops and two of
 1,236. Chain 7 runs from scan_in[7] to scan_out[7] on pclk with 137 flops
-(layout of run full-2). Chains never mix clocks. Shift is timed at 40 ns
+(run release-1.0). Chains never mix clocks. Shift is timed at 40 ns
 (25 MHz) on both clocks, and the reset pins must be held inactive while
-shifting. Capture has no SDC of its own. Every chain was flushed in simulation on the final netlist (run
-full-2).
+shifting. Capture has no SDC of its own. Every chain was flushed in simulation on
+the final netlist of each revision (run release-1.0).
 
 Estimates
 ---------

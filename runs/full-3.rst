@@ -67,8 +67,8 @@ Figure                        full-2      full-3
 ============================  ==========  ==========
 Setup slack, func, ss (ns)    +0.360      +0.406
 Hold slack, func, ff (ns)     +0.112      +0.125
-pix_clk latency, ss (ns)      3.238       3.289
-Clock skew (sign-off, ns)     0.443       0.395
+Clock check insertion (ns)    3.238 [1]_  3.513
+Clock check skew (ns)         0.443 [1]_  0.394
 Power, workload, tt (mW)      104.8       105.2
 IR drop VPWR / VGND           0.23/0.19%  0.23/0.19%
 Cell area (um2)               528,409     545,596
@@ -76,14 +76,23 @@ Synthesized cells             28,317      28,102
 DRC, LVS, antennas            clean       clean
 ============================  ==========  ==========
 
+.. [1] On the router's own parasitics; on the hand-off parasitics, which
+   sign-off's extraction matches, full-2 gives 3.349 and 0.461 ns (run
+   handoff-1).
+
+These are full-3's first layout. Its second layout, with the clock tree at
+0.18 ns of slew, gives setup +0.458 ns, hold +0.121 ns, insertion 3.268 ns
+and skew 0.340 ns, and is the one signed off in run release-1.0.
+
 Paths through the SRAMs, the power (the SRAMs at the specification's macro
 powers) and the IR drop rest on the SRAMs' typical views and are estimates.
 
 Worst paths
 -----------
 
-From ``make worst-paths`` on this run's database and parasitics
-(scripts/worst_paths.tcl). Five worst setup endpoints of func at ss:
+From ``make worst-paths`` on the database and parasitics of full-3's first
+layout (scripts/worst_paths.tcl). Those of the final layout are in run
+release-1.0. Five worst setup endpoints of func at ss:
 
 =======  ====================================  ========================================  ==========================
 Slack    Startpoint                            Endpoint                                  Largest stages (ns)

@@ -139,7 +139,7 @@ means the stage did not produce that figure.
      - 0.54 ps largest difference
      - handoff-1
    * - revision B ECO
-     - 39a7e53
+     - 39a7e53 (with 2c4c452 layout)
      - routed, filled, GDS
      - +0.458
      - 0
@@ -148,3 +148,13 @@ means the stage did not produce that figure.
      - 0
      - 0.51% of cells touched
      - revb-1
+   * - release 1.0, make signoff from a clean checkout, both revisions
+     - 063696c
+     - routed, filled, GDS, views
+     - +0.458
+     - 0
+     - +0.121
+     - 0
+     - 0
+     - 528,367 um2 cells (A)
+     - release-1.0
