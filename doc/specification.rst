@@ -752,9 +752,11 @@ designed rather than left to the tree builder.
 
 IR drop. 3% of the 1.8 V typical supply is 54 mV per rail. 40 mW of macros and
 an estimated 30 mW of logic draw about 40 mA, shared by about 49 met5 strap
-pairs fed at both ends. Run full-2 measured 104.8 mW on the workload at the
-typical corner, the macros at the powers above, about 58 mA, and a static
-drop of 4.09 mV (0.23%) on VPWR and 3.39 mV (0.19%) on VGND.
+pairs fed at both ends. Run release-1.0 measured 104.9 mW on the workload at
+the typical corner, the macros at the powers above, about 58 mA, and a
+static drop of 4.09 mV (0.23%) on VPWR and 3.40 mV (0.19%) on VGND. Both
+figures are estimates, since the macros' share rests on the powers above
+rather than on a model of the SRAMs.
 
 Revision B
 ----------
