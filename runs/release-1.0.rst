@@ -123,6 +123,26 @@ Power, IR drop                   104.9 mW, 0.23% and 0.19%
 DRC, LVS, antennas               clean
 ===============================  ================================
 
+Mutants
+-------
+
+The mutants check caught 30 of 30 (control 20 of 20) in both revisions'
+runs. The two survivors of run full-2 are caught by new tests:
+
+* The APB half's held write flag loading outside a request fails the run
+  test=apb_handshake, which clocks pclk at 50 ns and alternates reads and
+  writes at changing addresses while the bus shows other values between
+  transfers and moves on while the acknowledge is still high. The crossing
+  rule itself (held address, data and write flag unchanged from before the
+  request until the acknowledge falls) is not an assertion in the bench,
+  because the bench may not reach inside the design (sign-off's bench rule)
+  and the netlist runs name those flops differently; a monitor with that
+  assertion held over 21,812 handshakes of the ten runs and failed on the
+  mutant, but is not committed.
+* Line buffer 1's port 0 enabled in every cycle fails the workload run,
+  which checks the macros' enables per row, counted by type in the SRAM
+  models, against the specification's accesses per row.
+
 Hand-off views
 --------------
 
