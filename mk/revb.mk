@@ -99,7 +99,7 @@ revb: $(REVB_RESULTS)/6_final.gds revb-timing
 
 # Whole sign-off of revision B
 .PHONY: revb-signoff
-revb-signoff: revb
+revb-signoff: revb revb-limits
 	signoff run signoff/biarritz_swi_revb.toml -j $(NUM_CORES) -D reva=$(REVB_FROM) --out $(REVB)/signoff
 
 # The project's own checks on revision B, as check-final runs them on
@@ -112,8 +112,8 @@ REVB_CHECK = NUM_CORES=$(REVB_THREADS) REVB_FROM=$(REVB_FROM) REVB_CHAINS=$(REVB
 
 REVB_NETLIST = SCAN_SIM_DEF=$(REVB_RESULTS)/6_final.def SCAN_SIM=$(REVB)/scan-sim SCAN_SIM_CHAINS=$(REVB_CHAINS)
 
-.PHONY: revb-check revb-check-clock revb-check-scan revb-check-reset revb-budgets revb-budgets-fails
-revb-check: revb-budgets revb-budgets-fails revb-pins revb-pins-fails revb-check-clock revb-check-scan revb-check-reset
+.PHONY: revb-check revb-check-clock revb-check-scan revb-check-reset
+revb-check: revb-limits revb-pins revb-pins-fails revb-check-clock revb-check-scan revb-check-reset
 
 # The m_def pins of revision B's layout in the specification's order and
 # place, which the frozen table excepts; the check must fail on revision A's
@@ -137,24 +137,23 @@ revb-pins-fails: $(REVB_PINS)/revA_pins.txt
 	tail -1 $(REVB_PINS)/fails.log
 	@echo "The pin check failed on revision A's pins, as it must."
 
-# Stream budgets of revision B's functional SDC
-# Sign-off binds revision A's locked stream budgets ahead of revision B's
-# own, so this check holds the SDC to 7.0 ns in and 6.9 ns out in its place.
-# It must fail on revision A's SDC.
-REVB_INPUT_NS := 7.0
-REVB_OUTPUT_NS := 6.9
+# Revision B's limits
+# Revision A's locked limits with revision B's stream budgets in place of
+# revision A's. The committed copy must equal what the script writes; when it
+# does not, it is rewritten and the target fails, so that the new copy gets
+# committed.
+REVB_LIMITS := signoff/biarritz_swi_revb.limits.toml
 
-revb-budgets:
-	tclsh scripts/revb_budgets.tcl constraints/revb/func.sdc $(REVB_INPUT_NS) $(REVB_OUTPUT_NS)
-
-revb-budgets-fails:
+.PHONY: revb-limits
+revb-limits: scripts/revb_limits.py signoff/biarritz_swi.limits.toml
 	mkdir -p $(REVB)
-	if tclsh scripts/revb_budgets.tcl constraints/func.sdc $(REVB_INPUT_NS) $(REVB_OUTPUT_NS) \
-	    > $(REVB)/budgets_fails.log 2>&1; then \
-	  cat $(REVB)/budgets_fails.log; echo "The budget check passed revision A's SDC."; exit 1; \
+	python3 scripts/revb_limits.py --limits signoff/biarritz_swi.limits.toml --out $(REVB)/limits.toml
+	if ! cmp -s $(REVB)/limits.toml $(REVB_LIMITS); then \
+	  cp $(REVB)/limits.toml $(REVB_LIMITS); \
+	  echo "$(REVB_LIMITS) did not match revision A's limits and was rewritten."; exit 1; \
 	fi
-	tail -1 $(REVB)/budgets_fails.log
-	@echo "The budget check failed on revision A's SDC, as it must."
+	signoff validate $(REVB_LIMITS)
+	@echo "$(REVB_LIMITS) matches revision A's limits with revision B's stream budgets."
 
 revb-check-clock: $(REVB_RESULTS)/6_final.def
 	mkdir -p $(REVB)/reva/reports $(REVB)/check/reports

@@ -1,10 +1,7 @@
 # Revision B: revision A's routed layout after the m_def ECO
-# Revision A's limits are locked and can't be overridden, so revision B's
-# stream budgets are given here as well. The command binds the locked ones
-# first (signoff/pending), so make revb-budgets holds the SDC to 7.0 and
-# 6.9 ns.
-# Everything else is shared with revision A.
-include = ["signoff/biarritz_swi.limits.toml", "signoff/biarritz_swi.shared.toml", "signoff/power_sources.toml"]
+# Its limits are revision A's with revision B's stream budgets (make
+# revb-limits). Everything else is shared with revision A.
+include = ["signoff/biarritz_swi_revb.limits.toml", "signoff/biarritz_swi.shared.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 # Folder of revision A's routed layout that the ECO started from
@@ -24,13 +21,6 @@ sdc = ["constraints/revb/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/revb/shift.sdc"]
-
-# Stream ports: revision B's budgets, inputs 7.0 ns and outputs 6.9 ns
-[[timing.port]]
-name = ["s_pix_*", "m_row_*", "m_def_*"]
-modes = ["func"]
-input_ns = [0.3, 7.0]
-output_ns = [0.0, 6.9]
 
 # ECO
 # Logic, clock tree, ports, outline and every pin but the m_def group are
