@@ -237,14 +237,15 @@ ci:
 # routed database and goes the same way; the hand-off views of both come
 # last. Each step runs even when an earlier one failed.
 SIGNOFF_STEPS := signoff-full worst-paths check-final check-floorplan check-floorplan-fails \
-  revb-signoff revb-check handoff handoff-check handoff-check-fails
+  apb-cross apb-cross-fails revb-signoff revb-check handoff handoff-check handoff-check-fails
 
 .PHONY: signoff
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
 
-# Scan shift and four-state reset simulations
+# Scan shift, four-state reset and APB crossing simulations
 include tools/xsim.mk
+include mk/crossing.mk
 
 SCAN_SIM := $(BUILD)/scan-sim
 SCAN_SIM_DEF ?= $(RESULTS)/3_place.def
