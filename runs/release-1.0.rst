@@ -133,12 +133,11 @@ runs. The two survivors of run full-2 are caught by new tests:
   test=apb_handshake, which clocks pclk at 50 ns and alternates reads and
   writes at changing addresses while the bus shows other values between
   transfers and moves on while the acknowledge is still high. The crossing
-  rule itself (held address, data and write flag unchanged from before the
+  rule itself (held address, data and write flag unchanged from the
   request until the acknowledge falls) is not an assertion in the bench,
-  because the bench may not reach inside the design (sign-off's bench rule)
-  and the netlist runs name those flops differently; a monitor with that
-  assertion held over 21,812 handshakes of the ten runs and failed on the
-  mutant, but is not committed.
+  because the bench may not reach inside the design (sign-off's bench
+  rule). It was not held by any committed check in this release; the APB
+  crossing simulation of release 1.0.1 holds it at the slave's own ports.
 * Line buffer 1's port 0 enabled in every cycle fails the workload run,
   which checks the macros' enables per row, counted by type in the SRAM
   models, against the specification's accesses per row.
@@ -167,7 +166,8 @@ Not checked
 * 147 of 26,953 compare points of the RTL check rest on 20,000 random
   cycles, not on a proof.
 * The SRAMs' timing and power are estimates from their typical views.
-* Revision B's stream budgets are held by ``make revb-budgets``, not by the
-  sign-off command, which binds revision A's locked budgets first
-  (signoff/pending).
+* Revision B's stream budgets were held by the project's own budget check,
+  not by sign-off: revision B's configuration included revision A's limits,
+  whose stream entry binds first. Release 1.0.1 gives revision B its own
+  limits file.
 * The timing models were not read back by a top-level session.

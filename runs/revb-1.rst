@@ -110,13 +110,13 @@ What failed on the way
 Not checked
 -----------
 
-The sign-off's sdc check holds revision B's SDC to revision A's locked
-budgets (5.3 and 5.0 ns), not to 7.0 and 6.9 ns: the locked limits bind
-first whatever the include order. An SDC at 4.0 ns failed with "max at least
-5.3" under this configuration, with revision B's entries in the file and in
-an include ahead of the limits. Revision B's budgets are therefore held by
-``make revb-budgets`` (signoff/pending names the item), by the SDC itself (the sign-off's effective SDC has -max 7.0 and 6.9) and by the
-slack above, not by the sdc check.
+The sign-off's sdc check held revision B's SDC to revision A's stream
+budgets (5.3 and 5.0 ns), not to 7.0 and 6.9 ns. Revision B's configuration
+included revision A's limits file, and the first matching port entry binds,
+so its own entries further down never bound. That is the configuration's
+fault, not the command's; release 1.0.1 gives revision B a limits file of
+its own. In this run revision B's budgets rested on the project's own
+budget check, on the SDC itself and on the slack above.
 
 The m_def pin places and order are not held by sign-off either. [frozen]
 excepts the m_def pins from the pins key and does not keep pin_order, so
