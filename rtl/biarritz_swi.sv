@@ -273,6 +273,7 @@ module biarritz_swi #(
   swi_tracker u_tracker (
     .clk           (pix_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .beat_valid    (beat_valid),
     .beat_index    (beat_index),
     .beat_data     (beat_data),
@@ -310,6 +311,7 @@ module biarritz_swi #(
   swi_sequencer u_sequencer (
     .clk            (pix_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .row_end        (row_end),
     .row_good       (row_good),
     .row_index      (row_index),
@@ -347,6 +349,7 @@ module biarritz_swi #(
   ) u_remap (
     .clk          (pix_clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .remap_start  (remap_start),
     .remap_lb     (remap_lb),
     .remap_rb     (remap_rb),
@@ -423,6 +426,7 @@ module biarritz_swi #(
   swi_row_out u_row_out (
     .clk          (pix_clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .out_valid    (out_valid),
     .out_data     (out_data),
     .out_last     (out_last),
@@ -439,6 +443,7 @@ module biarritz_swi #(
   swi_compare u_compare (
     .clk            (pix_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .sc_valid       (sc_valid),
     .sc_event       (sc_event),
     .sc_data        (sc_data),
@@ -495,6 +500,7 @@ module biarritz_swi #(
   swi_record_fifo u_record_ctrl (
     .clk                (pix_clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .rec_valid          (rec_valid),
     .rec_summary        (rec_summary),
     .rec_data           (rec_data),
@@ -540,6 +546,7 @@ module biarritz_swi #(
   swi_regs u_regs (
     .clk                (pix_clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .hs_req             (hs_req),
     .hs_addr            (hs_addr),
     .hs_wdata           (hs_wdata),
@@ -601,6 +608,7 @@ module biarritz_swi #(
   // the input never writes the buffer that the remap is reading.
   swi_sram_256x32 u_line_buf_0 (
     .clk     (pix_clk),
+    .scan_en (scan_en),
     .p0_en   (pix_lb_we[0] | remap_lb_p0_en[0]),
     .p0_we   (pix_lb_we[0]),
     .p0_addr (pix_lb_we[0] ? pix_lb_addr : remap_lb_p0_addr),
@@ -613,6 +621,7 @@ module biarritz_swi #(
 
   swi_sram_256x32 u_line_buf_1 (
     .clk     (pix_clk),
+    .scan_en (scan_en),
     .p0_en   (pix_lb_we[1] | remap_lb_p0_en[1]),
     .p0_we   (pix_lb_we[1]),
     .p0_addr (pix_lb_we[1] ? pix_lb_addr : remap_lb_p0_addr),
@@ -627,6 +636,7 @@ module biarritz_swi #(
   // the stitcher reads only a buffer that the remap has finished.
   swi_sram_256x32 u_row_buf_0 (
     .clk     (pix_clk),
+    .scan_en (scan_en),
     .p0_en   (remap_rb_we[0] | stitch_rb_p0_en[0]),
     .p0_we   (remap_rb_we[0]),
     .p0_addr (remap_rb_we[0] ? remap_rb_addr : stitch_rb_p0_addr),
@@ -639,6 +649,7 @@ module biarritz_swi #(
 
   swi_sram_256x32 u_row_buf_1 (
     .clk     (pix_clk),
+    .scan_en (scan_en),
     .p0_en   (remap_rb_we[1] | stitch_rb_p0_en[1]),
     .p0_we   (remap_rb_we[1]),
     .p0_addr (remap_rb_we[1] ? remap_rb_addr : stitch_rb_p0_addr),
@@ -650,8 +661,11 @@ module biarritz_swi #(
   );
 
   // record FIFO
-  swi_sram_256x32 u_record_fifo (
+  swi_sram_256x32 #(
+    .PORT_0_READS(1'b0)
+  ) u_record_fifo (
     .clk     (pix_clk),
+    .scan_en (scan_en),
     .p0_en   (fifo_p0_en),
     .p0_we   (fifo_p0_we),
     .p0_addr (fifo_p0_addr),
@@ -665,6 +679,7 @@ module biarritz_swi #(
   // model maps: APB on port 0, comparator on port 1
   swi_sram_512x32 u_model_map_0 (
     .clk     (pix_clk),
+    .scan_en (scan_en),
     .p0_en   (mm_p0_en[0]),
     .p0_we   (mm_p0_we),
     .p0_addr (mm_p0_addr),
@@ -677,6 +692,7 @@ module biarritz_swi #(
 
   swi_sram_512x32 u_model_map_1 (
     .clk     (pix_clk),
+    .scan_en (scan_en),
     .p0_en   (mm_p0_en[1]),
     .p0_we   (mm_p0_we),
     .p0_addr (mm_p0_addr),
@@ -689,6 +705,7 @@ module biarritz_swi #(
 
   swi_sram_512x32 u_model_map_2 (
     .clk     (pix_clk),
+    .scan_en (scan_en),
     .p0_en   (mm_p0_en[2]),
     .p0_we   (mm_p0_we),
     .p0_addr (mm_p0_addr),
@@ -701,6 +718,7 @@ module biarritz_swi #(
 
   swi_sram_512x32 u_model_map_3 (
     .clk     (pix_clk),
+    .scan_en (scan_en),
     .p0_en   (mm_p0_en[3]),
     .p0_we   (mm_p0_we),
     .p0_addr (mm_p0_addr),

@@ -533,10 +533,19 @@ module swi_cluster (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic record_clk;
+
+  swi_clock_gate u_record_gate (
+    .clk    (clk),
+    .enable (send_summary || close_one),
+    .scan_en(scan_en),
+    .gclk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
     if (send_summary) begin
       rec_data <= {1'b0, frame_malformed, frame_dropped, 1'b0, frame_lost, frames_covered, 16'd0};
-    end else if (close_one) begin
+    end else begin
       rec_data <= close_record;
     end
   end

@@ -6,6 +6,7 @@
 module swi_compare (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        sc_valid,
   input  logic        sc_event,
@@ -119,10 +120,17 @@ module swi_compare (
   assign word_arrives = stage_valid[3] && !stage_item[3][EVENT_BIT] && !stage_item[3][BEAT_LSB];
   assign odd_beat = stage_item[4][BEAT_LSB];
 
-  always_ff @(posedge clk) begin
-    if (word_arrives) begin
-      model_word <= read_word;
-    end
+  logic model_clk;
+
+  swi_clock_gate u_model_gate (
+    .clk    (clk),
+    .enable (word_arrives),
+    .scan_en(scan_en),
+    .gclk   (model_clk)
+  );
+
+  always_ff @(posedge model_clk) begin
+    model_word <= read_word;
   end
 
   // difference and variance

@@ -7,6 +7,7 @@
 module swi_record_fifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        rec_valid,
   input  logic        rec_summary,
@@ -86,17 +87,39 @@ module swi_record_fifo (
   end
 
   // holding register
+  logic merge_hold;
+  logic hold_load;
+  logic hold_clk;
+
+  assign merge_hold = is_summary && hold_valid && !write_hold;
+  assign hold_load = merge_hold || (is_summary && !write_summary);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_valid <= 1'b1;
-      hold_data <= ABORTED_SUMMARY;
-    end else if (is_summary && hold_valid && !write_hold) begin
-      hold_data <= merge_summaries(hold_data, new_summary);
-    end else if (is_summary && !write_summary) begin
+    end else if (hold_load) begin
       hold_valid <= 1'b1;
-      hold_data <= new_summary;
     end else if (write_hold) begin
       hold_valid <= 1'b0;
+    end
+  end
+
+  // The reset holds this gate open, because a simulator that starts with the reset already low
+  // sees no reset edge and resets the flops behind it only at a clock edge.
+  swi_clock_gate u_hold_gate (
+    .clk    (clk),
+    .enable (hold_load || !rst_n),
+    .scan_en(scan_en),
+    .gclk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_data <= ABORTED_SUMMARY;
+    end else if (merge_hold) begin
+      hold_data <= merge_summaries(hold_data, new_summary);
+    end else begin
+      hold_data <= new_summary;
     end
   end
 
@@ -132,17 +155,38 @@ module swi_record_fifo (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write) begin
-      fifo_p0_wdata <= write_data;
-      write_last <= write_hold || write_summary;
-    end
+  logic write_clk;
+
+  swi_clock_gate u_write_gate (
+    .clk    (clk),
+    .enable (write),
+    .scan_en(scan_en),
+    .gclk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    fifo_p0_wdata <= write_data;
+    write_last <= write_hold || write_summary;
   end
 
-  // The tlast flags sit in flops beside the SRAM and are written with the word.
-  always_ff @(posedge clk) begin
-    if (fifo_p0_en) begin
-      last_flag[fifo_p0_addr] <= write_last;
+  // The tlast flags sit in flops beside the SRAM and are written with the word. Each run of
+  // sixteen flags shares a gated clock.
+  for (genvar g = 0; g < 16; g++) begin : g_last_flag
+    logic flag_clk;
+
+    swi_clock_gate u_flag_gate (
+      .clk    (clk),
+      .enable (fifo_p0_en && fifo_p0_addr[7:4] == 4'(g)),
+      .scan_en(scan_en),
+      .gclk   (flag_clk)
+    );
+
+    always_ff @(posedge flag_clk) begin
+      for (int f = 0; f < 16; f++) begin
+        if (fifo_p0_addr[3:0] == 4'(f)) begin
+          last_flag[16 * g + f] <= write_last;
+        end
+      end
     end
   end
 
@@ -188,10 +232,25 @@ module swi_record_fifo (
   // landing queue
   always_ff @(posedge clk) begin
     last_in_flight <= {last_in_flight[0], last_flag[read_pointer]};
-    for (int j = 0; j < 3; j++) begin
+  end
+
+  for (genvar j = 0; j < 3; j++) begin : g_landing
+    logic landing_write;
+    logic landing_clk;
+
+    assign landing_write = (push && landing_slot == 2'(j)) || (pop && j < 2);
+
+    swi_clock_gate u_landing_gate (
+      .clk    (clk),
+      .enable (landing_write),
+      .scan_en(scan_en),
+      .gclk   (landing_clk)
+    );
+
+    always_ff @(posedge landing_clk) begin
       if (push && landing_slot == 2'(j)) begin
         landing[j] <= {last_in_flight[1], fifo_p1_rdata};
-      end else if (pop && j < 2) begin
+      end else begin
         landing[j] <= landing[(j + 1) % 3];
       end
     end

@@ -7,6 +7,7 @@
 module swi_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // handshake with the APB half
   input  logic        hs_req,
@@ -342,23 +343,36 @@ module swi_regs (
   end
 
   // access registers and result, held while the acknowledge is up
-  always_ff @(posedge clk) begin
-    if (state == ACCESS_IDLE && armed && request) begin
-      access_addr <= hs_addr;
-      access_write <= hs_write;
-      access_wdata <= hs_wdata;
-    end
+  logic access_clk;
+  logic result_clk;
+
+  swi_clock_gate u_access_gate (
+    .clk    (clk),
+    .enable (state == ACCESS_IDLE && armed && request),
+    .scan_en(scan_en),
+    .gclk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_addr <= hs_addr;
+    access_write <= hs_write;
+    access_wdata <= hs_wdata;
   end
 
-  always_ff @(posedge clk) begin
-    if (finish) begin
-      if (map_access) begin
-        hs_rdata <= access_write ? 32'd0 : map_value;
-        hs_err <= 1'b0;
-      end else begin
-        hs_rdata <= (access_write || !register_page || !readable) ? 32'd0 : read_value;
-        hs_err <= ~register_page | (access_write ? ~writable : ~readable);
-      end
+  swi_clock_gate u_result_gate (
+    .clk    (clk),
+    .enable (finish),
+    .scan_en(scan_en),
+    .gclk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (map_access) begin
+      hs_rdata <= access_write ? 32'd0 : map_value;
+      hs_err <= 1'b0;
+    end else begin
+      hs_rdata <= (access_write || !register_page || !readable) ? 32'd0 : read_value;
+      hs_err <= ~register_page | (access_write ? ~writable : ~readable);
     end
   end
 
@@ -404,19 +418,38 @@ module swi_regs (
   end
 
   // view windows and initial states
+  // Their gates are held open by the reset, because a simulator that starts with the reset
+  // already low sees no reset edge and resets the flops behind them only at a clock edge.
   for (genvar v = 0; v < 3; v++) begin : g_view
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic window_clk;
+    logic init_clk;
+
+    swi_clock_gate u_window_gate (
+      .clk    (clk),
+      .enable ((register_write && word == WORD_VIEW_WINDOW + 5'(v)) || !rst_n),
+      .scan_en(scan_en),
+      .gclk   (window_clk)
+    );
+
+    always_ff @(posedge window_clk or negedge rst_n) begin
       if (!rst_n) begin
         window[v] <= window_reset(v);
-      end else if (register_write && word == WORD_VIEW_WINDOW + 5'(v)) begin
+      end else begin
         window[v] <= {access_wdata[25:16], access_wdata[9:0]};
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    swi_clock_gate u_init_gate (
+      .clk    (clk),
+      .enable ((register_write && word == WORD_VIEW_INIT + 5'(v)) || !rst_n),
+      .scan_en(scan_en),
+      .gclk   (init_clk)
+    );
+
+    always_ff @(posedge init_clk or negedge rst_n) begin
       if (!rst_n) begin
         view_init[v] <= init_reset(v);
-      end else if (register_write && word == WORD_VIEW_INIT + 5'(v)) begin
+      end else begin
         view_init[v] <= {access_wdata[27:16], access_wdata[13:0]};
       end
     end
@@ -447,30 +480,86 @@ module swi_regs (
   end
 
   // event counters: a clearing write wins over an increment in the same cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Counter c answers to word ROWS_DROPPED + c, and its clock runs only for a clear, an
+  // increment or the reset, as for the view registers.
+  localparam int COUNTERS = 7;
+
+  logic [COUNTERS-1:0] counter_clear;
+  logic [1:0]          counter_step [COUNTERS];
+  logic [COUNTERS-1:0] counter_clk;
+
+  assign counter_step[0] = {1'b0, cnt_dropped};
+  assign counter_step[1] = cnt_malformed;
+  assign counter_step[2] = {1'b0, cnt_discarded};
+  assign counter_step[3] = {1'b0, cnt_records_dropped};
+  assign counter_step[4] = {1'b0, cnt_clusters_lost};
+  assign counter_step[5] = walls_lost_valid ? cnt_walls_lost : 2'd0;
+  assign counter_step[6] = {1'b0, cnt_frames};
+
+  for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
+    assign counter_clear[c] = register_write && word == WORD_ROWS_DROPPED + 5'(c);
+
+    swi_clock_gate u_counter_gate (
+      .clk    (clk),
+      .enable (counter_clear[c] || counter_step[c] != 2'd0 || !rst_n),
+      .scan_en(scan_en),
+      .gclk   (counter_clk[c])
+    );
+  end
+
+  always_ff @(posedge counter_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       rows_dropped <= 16'd0;
+    end else begin
+      rows_dropped <= counter_clear[0] ? 16'd0 : saturating_add(rows_dropped, counter_step[0]);
+    end
+  end
+
+  always_ff @(posedge counter_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
       rows_malformed <= 16'd0;
+    end else begin
+      rows_malformed <= counter_clear[1] ? 16'd0 : saturating_add(rows_malformed, counter_step[1]);
+    end
+  end
+
+  always_ff @(posedge counter_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
       rows_discarded <= 16'd0;
+    end else begin
+      rows_discarded <= counter_clear[2] ? 16'd0 : saturating_add(rows_discarded, counter_step[2]);
+    end
+  end
+
+  always_ff @(posedge counter_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
       records_dropped <= 16'd0;
+    end else begin
+      records_dropped <= counter_clear[3] ? 16'd0 : saturating_add(records_dropped, counter_step[3]);
+    end
+  end
+
+  always_ff @(posedge counter_clk[4] or negedge rst_n) begin
+    if (!rst_n) begin
       clusters_lost <= 16'd0;
+    end else begin
+      clusters_lost <= counter_clear[4] ? 16'd0 : saturating_add(clusters_lost, counter_step[4]);
+    end
+  end
+
+  always_ff @(posedge counter_clk[5] or negedge rst_n) begin
+    if (!rst_n) begin
       walls_lost <= 16'd0;
+    end else begin
+      walls_lost <= counter_clear[5] ? 16'd0 : saturating_add(walls_lost, counter_step[5]);
+    end
+  end
+
+  always_ff @(posedge counter_clk[6] or negedge rst_n) begin
+    if (!rst_n) begin
       frames <= 16'd0;
     end else begin
-      rows_dropped <= (register_write && word == WORD_ROWS_DROPPED) ? 16'd0 :
-                      saturating_add(rows_dropped, {1'b0, cnt_dropped});
-      rows_malformed <= (register_write && word == WORD_ROWS_MALFORMED) ? 16'd0 :
-                        saturating_add(rows_malformed, cnt_malformed);
-      rows_discarded <= (register_write && word == WORD_ROWS_DISCARDED) ? 16'd0 :
-                        saturating_add(rows_discarded, {1'b0, cnt_discarded});
-      records_dropped <= (register_write && word == WORD_RECORDS_DROPPED) ? 16'd0 :
-                         saturating_add(records_dropped, {1'b0, cnt_records_dropped});
-      clusters_lost <= (register_write && word == WORD_CLUSTERS_LOST) ? 16'd0 :
-                       saturating_add(clusters_lost, {1'b0, cnt_clusters_lost});
-      walls_lost <= (register_write && word == WORD_WALLS_LOST) ? 16'd0 :
-                    saturating_add(walls_lost, walls_lost_valid ? cnt_walls_lost : 2'd0);
-      frames <= (register_write && word == WORD_FRAMES) ? 16'd0 :
-                frames + {15'd0, cnt_frames};
+      frames <= counter_clear[6] ? 16'd0 : frames + {15'd0, cnt_frames};
     end
   end
 

@@ -9,6 +9,7 @@ module swi_remap #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        remap_start,
   input  logic        remap_lb,
@@ -50,18 +51,24 @@ module swi_remap #(
   logic [11:0] radius_q [3];
   logic        lb_q;
   logic        rb_q;
+  logic        start_clk;
 
   assign start = remap_start & ~remap_busy;
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      center_q[0] <= center_0;
-      center_q[1] <= center_1;
-      center_q[2] <= center_2;
-      radius_q[0] <= radius_0;
-      radius_q[1] <= radius_1;
-      radius_q[2] <= radius_2;
-    end
+  swi_clock_gate u_start_gate (
+    .clk    (clk),
+    .enable (start),
+    .scan_en(scan_en),
+    .gclk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    center_q[0] <= center_0;
+    center_q[1] <= center_1;
+    center_q[2] <= center_2;
+    radius_q[0] <= radius_0;
+    radius_q[1] <= radius_1;
+    radius_q[2] <= radius_2;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -279,13 +286,23 @@ module swi_remap #(
   assign rdata_0 = lb_q ? lb_p0_rdata_1 : lb_p0_rdata_0;
   assign rdata_1 = lb_q ? lb_p1_rdata_1 : lb_p1_rdata_0;
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < 4; index++) begin
-      if (land_0 && land_slot == 2'(index)) begin
-        slot[index] <= rdata_0;
-      end else if (land_1 && land_slot + 2'd1 == 2'(index)) begin
-        slot[index] <= rdata_1;
-      end
+  for (genvar index = 0; index < 4; index++) begin : g_slot
+    logic slot_from_0;
+    logic slot_from_1;
+    logic slot_clk;
+
+    assign slot_from_0 = land_0 && land_slot == 2'(index);
+    assign slot_from_1 = land_1 && land_slot + 2'd1 == 2'(index);
+
+    swi_clock_gate u_slot_gate (
+      .clk    (clk),
+      .enable (slot_from_0 || slot_from_1),
+      .scan_en(scan_en),
+      .gclk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot[index] <= slot_from_0 ? rdata_0 : rdata_1;
     end
   end
 

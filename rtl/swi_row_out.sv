@@ -3,6 +3,7 @@
 module swi_row_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        out_valid,
   input  logic [31:0] out_data,
@@ -38,9 +39,19 @@ module swi_row_out (
   assign pop = (count != 4'd0) && skid_ready && !closing_pending;
   assign count_next = count + {3'd0, push} - {3'd0, pop};
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= {out_user, out_last, out_data};
+  // entries, each on a gated clock
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_clk;
+
+    swi_clock_gate u_entry_gate (
+      .clk    (clk),
+      .enable (push && write_pointer == 3'(e)),
+      .scan_en(scan_en),
+      .gclk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[e] <= {out_user, out_last, out_data};
     end
   end
 

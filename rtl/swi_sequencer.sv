@@ -7,6 +7,7 @@
 module swi_sequencer (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
 
   // row ends from the pixel input
   input  logic       row_end,
@@ -136,16 +137,35 @@ module swi_sequencer (
   assign pushes = {1'b0, take_row} + {1'b0, event_valid & ~merge};
 
   // command queue
-  always_ff @(posedge clk) begin
-    if (take_row) begin
-      entry[write_pointer] <= row_entry;
-    end
-    if (take_row && event_valid) begin
-      entry[write_pointer + 3'd1] <= event_entry;
-    end else if (merge) begin
-      entry[tail_pointer] <= merged_entry;
-    end else if (event_valid) begin
-      entry[write_pointer] <= event_entry;
+  // A row and its event go into two entries at once. Otherwise an event either merges into
+  // the tail or takes the entry at the write pointer.
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic at_write;
+    logic row_write;
+    logic event_write;
+    logic merge_write;
+    logic entry_clk;
+
+    assign at_write = write_pointer == 3'(e);
+    assign row_write = take_row && at_write;
+    assign event_write = event_valid && ((take_row && write_pointer + 3'd1 == 3'(e)) || (!take_row && !merge && at_write));
+    assign merge_write = merge && tail_pointer == 3'(e);
+
+    swi_clock_gate u_entry_gate (
+      .clk    (clk),
+      .enable (row_write || event_write || merge_write),
+      .scan_en(scan_en),
+      .gclk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (row_write) begin
+        entry[e] <= row_entry;
+      end else if (merge_write) begin
+        entry[e] <= merged_entry;
+      end else begin
+        entry[e] <= event_entry;
+      end
     end
   end
 

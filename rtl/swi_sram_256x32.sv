@@ -1,7 +1,10 @@
 // 256x32 dual-port SRAM macro with a read capture flop on each port
 
-module swi_sram_256x32 (
+module swi_sram_256x32 #(
+  parameter bit PORT_0_READS = 1'b1
+) (
   input  logic        clk,
+  input  logic        scan_en,
 
   input  logic        p0_en,
   input  logic        p0_we,
@@ -41,16 +44,35 @@ module swi_sram_256x32 (
 
   // The macro drives its outputs after the falling edge, so we capture them at
   // the next rising edge and hold them until the next read on the same port.
-  always_ff @(posedge clk) begin
-    if (p0_read_pending) begin
+  // A write-only port 0 gets no capture flops, and so no gate that would clock nothing.
+  if (PORT_0_READS) begin : g_p0_capture
+    logic p0_capture_clk;
+
+    swi_clock_gate u_p0_capture_gate (
+      .clk    (clk),
+      .enable (p0_read_pending),
+      .scan_en(scan_en),
+      .gclk   (p0_capture_clk)
+    );
+
+    always_ff @(posedge p0_capture_clk) begin
       p0_rdata <= macro_dout0;
     end
+  end else begin : g_p0_write_only
+    assign p0_rdata = '0;
   end
 
-  always_ff @(posedge clk) begin
-    if (p1_read_pending) begin
-      p1_rdata <= macro_dout1;
-    end
+  logic p1_capture_clk;
+
+  swi_clock_gate u_p1_capture_gate (
+    .clk    (clk),
+    .enable (p1_read_pending),
+    .scan_en(scan_en),
+    .gclk   (p1_capture_clk)
+  );
+
+  always_ff @(posedge p1_capture_clk) begin
+    p1_rdata <= macro_dout1;
   end
 
 endmodule

@@ -2,6 +2,7 @@
 
 module swi_sram_512x32 (
   input  logic        clk,
+  input  logic        scan_en,
 
   input  logic        p0_en,
   input  logic        p0_we,
@@ -41,16 +42,29 @@ module swi_sram_512x32 (
 
   // The macro drives its outputs after the falling edge, so we capture them at
   // the next rising edge and hold them until the next read on the same port.
-  always_ff @(posedge clk) begin
-    if (p0_read_pending) begin
-      p0_rdata <= macro_dout0;
-    end
+  logic p0_capture_clk;
+  logic p1_capture_clk;
+
+  swi_clock_gate u_p0_capture_gate (
+    .clk    (clk),
+    .enable (p0_read_pending),
+    .scan_en(scan_en),
+    .gclk   (p0_capture_clk)
+  );
+
+  swi_clock_gate u_p1_capture_gate (
+    .clk    (clk),
+    .enable (p1_read_pending),
+    .scan_en(scan_en),
+    .gclk   (p1_capture_clk)
+  );
+
+  always_ff @(posedge p0_capture_clk) begin
+    p0_rdata <= macro_dout0;
   end
 
-  always_ff @(posedge clk) begin
-    if (p1_read_pending) begin
-      p1_rdata <= macro_dout1;
-    end
+  always_ff @(posedge p1_capture_clk) begin
+    p1_rdata <= macro_dout1;
   end
 
 endmodule

@@ -534,8 +534,29 @@ module swi_stitch (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The search reads the seam sum only in a valid cycle, so each stage loads only for one.
+  logic pairs_clk;
+  logic sum_clk;
+
+  swi_clock_gate u_pairs_gate (
+    .clk     (clk),
+    .enable  (sad_active),
+    .scan_en (scan_en),
+    .gclk    (pairs_clk)
+  );
+
+  swi_clock_gate u_sum_gate (
+    .clk     (clk),
+    .enable  (pairs_valid),
+    .scan_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  always_ff @(posedge pairs_clk) begin
     pair_sums <= pair_next;
+  end
+
+  always_ff @(posedge sum_clk) begin
     seam_sum <= 12'(pair_sums[0]) + 12'(pair_sums[1]) + 12'(pair_sums[2])
               + 12'(pair_sums[3]) + 12'(pair_sums[4]) + 12'(pair_sums[5]);
   end

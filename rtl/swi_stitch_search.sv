@@ -156,10 +156,19 @@ module swi_stitch_search (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic fetch_clk;
+
+  swi_clock_gate u_fetch_gate (
+    .clk     (clk),
+    .enable  (start || turn),
+    .scan_en (scan_en),
+    .gclk    (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
     if (start) begin
       acc_01_x <= acc_01[16];
-    end else if (turn) begin
+    end else begin
       acc_01_x <= acc_01_next;
     end
   end
@@ -230,21 +239,51 @@ module swi_stitch_search (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Each level loads only behind a valid cycle, because the best key takes a candidate only then.
+  logic level_1_clk;
+  logic level_2_clk;
+
+  swi_clock_gate u_level_1_gate (
+    .clk     (clk),
+    .enable  (running),
+    .scan_en (scan_en),
+    .gclk    (level_1_clk)
+  );
+
+  swi_clock_gate u_level_2_gate (
+    .clk     (clk),
+    .enable  (level_1_valid),
+    .scan_en (scan_en),
+    .gclk    (level_2_clk)
+  );
+
+  always_ff @(posedge level_1_clk) begin
     level_1[0] <= pick(lane_key[0], lane_key[1]);
     level_1[1] <= pick(lane_key[2], lane_key[3]);
     level_1[2] <= pick(lane_key[4], lane_key[5]);
     level_1_x <= 5'd16 - x_step;
+  end
+
+  always_ff @(posedge level_2_clk) begin
     level_2 <= pick(pick(level_1[0], level_1[1]), level_1[2]);
     level_2_x <= level_1_x;
   end
 
   assign candidate = {level_2[LaneKey-1:5], level_2_x, level_2[4:0]};
 
-  always_ff @(posedge clk) begin
+  logic best_clk;
+
+  swi_clock_gate u_best_gate (
+    .clk     (clk),
+    .enable  (start || (level_2_valid && candidate < best)),
+    .scan_en (scan_en),
+    .gclk    (best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
     if (start) begin
       best <= '1;
-    end else if (level_2_valid && (candidate < best)) begin
+    end else begin
       best <= candidate;
     end
   end

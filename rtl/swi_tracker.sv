@@ -6,6 +6,7 @@
 module swi_tracker (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        beat_valid,
   input  logic [7:0]  beat_index,
@@ -133,16 +134,30 @@ module swi_tracker (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      for (int view = 0; view < 3; view++) begin
-        if (beat_row_start || (!found[view] && |hit[view])) begin
-          first[view] <= {beat_index, hit_low[view]};
-        end
-        if (beat_row_start || |hit[view]) begin
-          last[view] <= {beat_index, hit_high[view]};
-        end
-      end
+  for (genvar view = 0; view < 3; view++) begin : g_wall
+    logic first_clk;
+    logic last_clk;
+
+    swi_clock_gate u_first_gate (
+      .clk    (clk),
+      .enable (beat_valid && (beat_row_start || (!found[view] && |hit[view]))),
+      .scan_en(scan_en),
+      .gclk   (first_clk)
+    );
+
+    swi_clock_gate u_last_gate (
+      .clk    (clk),
+      .enable (beat_valid && (beat_row_start || |hit[view])),
+      .scan_en(scan_en),
+      .gclk   (last_clk)
+    );
+
+    always_ff @(posedge first_clk) begin
+      first[view] <= {beat_index, hit_low[view]};
+    end
+
+    always_ff @(posedge last_clk) begin
+      last[view] <= {beat_index, hit_high[view]};
     end
   end
 
@@ -207,14 +222,21 @@ module swi_tracker (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (row_end) begin
-      filter_limit <= radius_limit;
-      for (int view = 0; view < 3; view++) begin
-        filter_lost[view] <= walls_lost[view];
-        filter_center_step[view] <= center_step[view];
-        filter_radius_step[view] <= radius_step[view];
-      end
+  logic filter_clk;
+
+  swi_clock_gate u_filter_gate (
+    .clk    (clk),
+    .enable (row_end),
+    .scan_en(scan_en),
+    .gclk   (filter_clk)
+  );
+
+  always_ff @(posedge filter_clk) begin
+    filter_limit <= radius_limit;
+    for (int view = 0; view < 3; view++) begin
+      filter_lost[view] <= walls_lost[view];
+      filter_center_step[view] <= center_step[view];
+      filter_radius_step[view] <= radius_step[view];
     end
   end
 
@@ -235,7 +257,18 @@ module swi_tracker (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic update_clk;
+
+  // The reset holds this gate open, because a simulator that starts with the reset already low
+  // sees no reset edge and resets the flops behind it only at a clock edge.
+  swi_clock_gate u_update_gate (
+    .clk    (clk),
+    .enable (filter_good || !rst_n),
+    .scan_en(scan_en),
+    .gclk   (update_clk)
+  );
+
+  always_ff @(posedge update_clk or negedge rst_n) begin
     if (!rst_n) begin
       center[0] <= RESET_CENTER_0;
       center[1] <= RESET_CENTER_1;
@@ -244,7 +277,7 @@ module swi_tracker (
       radius[1] <= RESET_RADIUS;
       radius[2] <= RESET_RADIUS;
       lost <= 3'b000;
-    end else if (filter_good) begin
+    end else begin
       for (int view = 0; view < 3; view++) begin
         if (filter_load[view]) begin
           center[view] <= init_center[view];
