@@ -158,3 +158,13 @@ means the stage did not produce that figure.
      - 0
      - 528,367 um2 cells (A)
      - release-1.0
+   * - release 1.0.1, make signoff from a clean checkout, both revisions
+     - a06e844
+     - routed, filled, GDS, views
+     - +0.458
+     - 0
+     - +0.121
+     - 0
+     - 0
+     - 528,367 um2 cells (A)
+     - release-1.0.1
