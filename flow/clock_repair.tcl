@@ -11,7 +11,11 @@ source $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-repair_timing_helper
+
+# The copies of the clock gates stand by their registers, which leaves their
+# enable nets longer than placement saw them.
+repair_design_helper
+repair_timing_helper {*}$::env(SETUP_REPAIR_ARGS)
 buffer_bare_inputs $::env(PORT_BUFFER)
 detailed_placement
 check_placement -verbose -report_file_name $::env(FLOW_REPORTS)/cts_placement.rpt

@@ -70,12 +70,30 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_ROOT)/flow/power_check.tcl
 
 # Placement
+# Timing-driven placement repairs the netlist at its first timing pass, with
+# the cells still spread far wider than they end (about 13,000 repeaters).
+# Its repeaters are taken out once the cells have settled, after the chains
+# are stitched, and repair after placement buffers the wires as they are.
+# Placement with no repair kept at all left the design 3.4 ns short, and the
+# repair after the tree then added more than it saved. A density of 0.7 in
+# place of 0.55 gave some 1,000 more cells, in the clock tree and in hold
+# repair.
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export PLACE_REPEATER_INVERTER = sky130_fd_sc_hd__inv_2
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/scan_enable_check.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_report.tcl
 export SCAN_CHAINS_PIX = 7
+
+# scan_en tree
+# Leaves of at most 40 loads (35 in practice) on buf_16 and one level of 8
+# leaves above them. With buf_8 leaves, repair still added some 420 buffers
+# inside the tree for slew.
 export SCAN_ENABLE_FANOUT = 64
+export SCAN_ENABLE_LEAF = 40
+export SCAN_ENABLE_BRANCH = 8
+export SCAN_ENABLE_LEAF_CELL = sky130_fd_sc_hd__buf_16
+export SCAN_ENABLE_BRANCH_CELL = sky130_fd_sc_hd__buf_16
 export FLOW_REPORTS = $(WORK_HOME)/reports
 
 # Routing
@@ -96,8 +114,13 @@ export CLOCK_TRUNK_SPAN = 1000
 # other SRAM derates came out 13 ps over the 3.5 ns insertion limit, its
 # latest branches padded with buf_1 and buf_2 stages behind a slow root net.
 export CLOCK_TREE_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -max_slew 0.18
+# Margins of the flow's repairs beyond the SDC. Release 1.0 left hold at
+# sign-off 0.03 ns under the flow's own fast-corner figure, so a hold margin
+# of 0.08 ns keeps about 0.05 ns in hand; 0.15 ns cost some 400 more cells.
+# The setup margin of 0.05 ns costs about 230 cells against none, and covers
+# the difference between estimated and extracted wires.
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 0.15
+export HOLD_SLACK_MARGIN = 0.08
 export SETUP_SLACK_MARGIN = 0.05
 export PORT_BUFFER = sky130_fd_sc_hd__buf_4
 export CLOCK_GATE_REGION = 250
@@ -116,9 +139,13 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_repair.tcl
 export ROUTE_LAYER_ADJUSTMENTS = met1 0 met2 0 met3 0 met4 0
 # Slew is repaired after global routing with 10% in hand: on the routed
 # and extracted design, nets that the repair had left just under 0.5 ns at
-# the slow corner came out up to 3.5% over it.
+# the slow corner came out up to 3.5% over it. A margin of 5% gave the same
+# cell count to within 25 cells, so the margin costs next to nothing.
+# The stock repair of this stage runs in the post-route hook instead, where
+# setup repair takes the flow's own arguments.
 export SLEW_MARGIN = 10
 export SKIP_ANTENNA_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 1
 export ANTENNA_DIODE = sky130_fd_sc_hd__diode_2
 export ANTENNA_MARGIN = 30
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_report.tcl

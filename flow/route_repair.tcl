@@ -2,6 +2,20 @@
 
 source $::env(PROJECT_ROOT)/flow/stage_report.tcl
 
+# Slew and timing repair on the global routes
+# The stock repair of this stage is skipped (SKIP_INCREMENTAL_REPAIR) and
+# run here, so that setup repair takes the flow's own arguments.
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing_helper {*}$::env(SETUP_REPAIR_ARGS)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
 # Port buffers that repair took out
 global_route -start_incremental
 buffer_bare_inputs $::env(PORT_BUFFER)

@@ -234,4 +234,7 @@ foreach chain $chains {
 close $report
 utl::info FLW 953 "Stitched $index scan chains; see $::env(FLOW_REPORTS)/scan_chains.txt"
 
+source $::env(PROJECT_ROOT)/flow/place_unbuffer.tcl
+source $::env(PROJECT_ROOT)/flow/scan_enable_tree.tcl
+
 write_def $::env(RESULTS_DIR)/3_3_place_gp.def

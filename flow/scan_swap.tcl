@@ -41,10 +41,22 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-# Clock gates already have SCE; it must come from scan_en
+# Clock gates already have SCE; it must come from scan_en, directly or
+# through buffers that repair put in at the floorplan
+set scan_enable_nets [list $scan_enable]
+for { set index 0 } { $index < [llength $scan_enable_nets] } { incr index } {
+  foreach iterm [[lindex $scan_enable_nets $index] getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [regexp {^sky130_fd_sc_hd__(clk)?buf_} [[$inst getMaster] getName]] } {
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" } { lappend scan_enable_nets [$output getNet] }
+      }
+    }
+  }
+}
 foreach inst [$block getInsts] {
   if { [string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] } {
-    if { [[$inst findITerm SCE] getNet] != $scan_enable } {
+    if { [[$inst findITerm SCE] getNet] ni $scan_enable_nets } {
       utl::error FLW 912 "Clock gate [$inst getName] has SCE off scan_en."
     }
   }
