@@ -172,7 +172,8 @@ module swi_record_fifo (
   // The tlast flags sit in flops beside the SRAM and are written with the word. Each run of
   // sixteen flags shares a gated clock.
   for (genvar g = 0; g < 16; g++) begin : g_last_flag
-    logic flag_clk;
+    logic        flag_clk;
+    logic [15:0] flags;
 
     swi_clock_gate u_flag_gate (
       .clk    (clk),
@@ -184,9 +185,13 @@ module swi_record_fifo (
     always_ff @(posedge flag_clk) begin
       for (int f = 0; f < 16; f++) begin
         if (fifo_p0_addr[3:0] == 4'(f)) begin
-          last_flag[16 * g + f] <= write_last;
+          flags[f] <= write_last;
         end
       end
+    end
+
+    for (genvar f = 0; f < 16; f++) begin : g_flag
+      assign last_flag[16 * g + f] = flags[f];
     end
   end
 
@@ -235,8 +240,9 @@ module swi_record_fifo (
   end
 
   for (genvar j = 0; j < 3; j++) begin : g_landing
-    logic landing_write;
-    logic landing_clk;
+    logic        landing_write;
+    logic        landing_clk;
+    logic [32:0] stored;
 
     assign landing_write = (push && landing_slot == 2'(j)) || (pop && j < 2);
 
@@ -249,11 +255,13 @@ module swi_record_fifo (
 
     always_ff @(posedge landing_clk) begin
       if (push && landing_slot == 2'(j)) begin
-        landing[j] <= {last_in_flight[1], fifo_p1_rdata};
+        stored <= {last_in_flight[1], fifo_p1_rdata};
       end else begin
-        landing[j] <= landing[(j + 1) % 3];
+        stored <= landing[(j + 1) % 3];
       end
     end
+
+    assign landing[j] = stored;
   end
 
   // port skid buffer

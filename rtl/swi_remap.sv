@@ -287,9 +287,10 @@ module swi_remap #(
   assign rdata_1 = lb_q ? lb_p1_rdata_1 : lb_p1_rdata_0;
 
   for (genvar index = 0; index < 4; index++) begin : g_slot
-    logic slot_from_0;
-    logic slot_from_1;
-    logic slot_clk;
+    logic        slot_from_0;
+    logic        slot_from_1;
+    logic        slot_clk;
+    logic [31:0] stored;
 
     assign slot_from_0 = land_0 && land_slot == 2'(index);
     assign slot_from_1 = land_1 && land_slot + 2'd1 == 2'(index);
@@ -302,8 +303,10 @@ module swi_remap #(
     );
 
     always_ff @(posedge slot_clk) begin
-      slot[index] <= slot_from_0 ? rdata_0 : rdata_1;
+      stored <= slot_from_0 ? rdata_0 : rdata_1;
     end
+
+    assign slot[index] = stored;
   end
 
   assign window = {slot[3], slot[2], slot[1], slot[0]};

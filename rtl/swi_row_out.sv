@@ -41,7 +41,8 @@ module swi_row_out (
 
   // entries, each on a gated clock
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic entry_clk;
+    logic        entry_clk;
+    logic [33:0] stored;
 
     swi_clock_gate u_entry_gate (
       .clk    (clk),
@@ -51,8 +52,10 @@ module swi_row_out (
     );
 
     always_ff @(posedge entry_clk) begin
-      entry[e] <= {out_user, out_last, out_data};
+      stored <= {out_user, out_last, out_data};
     end
+
+    assign entry[e] = stored;
   end
 
   // row_out_ready asks for six free entries, so that the beats the stitcher has in flight still fit

@@ -143,8 +143,9 @@ module swi_sequencer (
     logic at_write;
     logic row_write;
     logic event_write;
-    logic merge_write;
-    logic entry_clk;
+    logic     merge_write;
+    logic     entry_clk;
+    command_t stored;
 
     assign at_write = write_pointer == 3'(e);
     assign row_write = take_row && at_write;
@@ -160,13 +161,15 @@ module swi_sequencer (
 
     always_ff @(posedge entry_clk) begin
       if (row_write) begin
-        entry[e] <= row_entry;
+        stored <= row_entry;
       end else if (merge_write) begin
-        entry[e] <= merged_entry;
+        stored <= merged_entry;
       end else begin
-        entry[e] <= event_entry;
+        stored <= event_entry;
       end
     end
+
+    assign entry[e] = stored;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

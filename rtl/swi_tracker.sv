@@ -135,8 +135,10 @@ module swi_tracker (
   end
 
   for (genvar view = 0; view < 3; view++) begin : g_wall
-    logic first_clk;
-    logic last_clk;
+    logic       first_clk;
+    logic       last_clk;
+    logic [9:0] first_stored;
+    logic [9:0] last_stored;
 
     swi_clock_gate u_first_gate (
       .clk    (clk),
@@ -153,12 +155,15 @@ module swi_tracker (
     );
 
     always_ff @(posedge first_clk) begin
-      first[view] <= {beat_index, hit_low[view]};
+      first_stored <= {beat_index, hit_low[view]};
     end
 
     always_ff @(posedge last_clk) begin
-      last[view] <= {beat_index, hit_high[view]};
+      last_stored <= {beat_index, hit_high[view]};
     end
+
+    assign first[view] = first_stored;
+    assign last[view] = last_stored;
   end
 
   // load arming
