@@ -65,6 +65,7 @@ export REMAP_CHANNEL = 300
 export FIFO_CHANNEL = 100
 export MACRO_CHANNEL_MOUTH = 20
 export MACRO_CHANNEL_WIDEST = 120
+export MACRO_CHANNEL_NARROW = 80
 export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tapcell.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_ROOT)/flow/power_check.tcl
@@ -117,11 +118,14 @@ export CLOCK_TREE_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr n
 # Margins of the flow's repairs beyond the SDC. Release 1.0 left hold at
 # sign-off 0.03 ns under the flow's own fast-corner figure, so a hold margin
 # of 0.08 ns keeps about 0.05 ns in hand; 0.15 ns cost some 400 more cells.
-# The setup margin of 0.05 ns costs about 230 cells against none, and covers
-# the difference between estimated and extracted wires.
+# Setup is repaired to 0.4 ns, because sign-off must read at least 0.3 ns:
+# with 0.05 ns the comparator's limit path came out 0.07 ns short at
+# sign-off, 0.19 ns under the flow's figure on global routes. The run with
+# 0.4 ns ended with fewer cells (36,872 against 37,672), so the margin costs
+# no cells here.
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.08
-export SETUP_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.4
 export PORT_BUFFER = sky130_fd_sc_hd__buf_4
 export CLOCK_GATE_REGION = 250
 export CLOCK_GATE_LEAST = 32
@@ -144,9 +148,13 @@ export ROUTE_LAYER_ADJUSTMENTS = met1 0 met2 0 met3 0 met4 0
 # The stock repair of this stage runs in the post-route hook instead, where
 # setup repair takes the flow's own arguments.
 export SLEW_MARGIN = 10
+export SLEW_CHECK_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export SLEW_CHECK_MARGIN = 5
+export SLEW_CHECK_ROUNDS = 2
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 export ANTENNA_DIODE = sky130_fd_sc_hd__diode_2
+export ANTENNA_BUFFER = sky130_fd_sc_hd__buf_2
 export ANTENNA_MARGIN = 30
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_report.tcl
 

@@ -97,9 +97,12 @@ put $fifo $east_x $fifo_top R0
 # Soft blockages at channel mouths
 # Wherever two macros face each other across a channel, both ends of the
 # channel that open into the core get a soft blockage, so the placer keeps
-# the mouths free for the wires that leave the channel.
+# the mouths free for the wires that leave the channel. A channel of at most
+# MACRO_CHANNEL_NARROW is blocked over its whole length, because the pins on
+# both its sides fill it with wires.
 set depth $::env(MACRO_CHANNEL_MOUTH)
 set widest [expr { round($::env(MACRO_CHANNEL_WIDEST) * $dbu) }]
+set narrow [expr { round($::env(MACRO_CHANNEL_NARROW) * $dbu) }]
 set placed [lmap inst [concat $maps $line $row [list $fifo]] { $inst getBBox }]
 set mouths 0
 foreach first $placed {
@@ -125,8 +128,11 @@ foreach first $placed {
         continue
       }
       set reach [expr { round($depth * $dbu) }]
-      foreach { from to } [list $span_low [expr { $span_low + $reach }] \
-                              [expr { $span_high - $reach }] $span_high] {
+      set spans [list $span_low [expr { $span_low + $reach }] [expr { $span_high - $reach }] $span_high]
+      if { $gap_high - $gap_low <= $narrow } {
+        set spans [list $span_low $span_high]
+      }
+      foreach { from to } $spans {
         if { $from <= $edge_low || $to >= $edge_high } { continue }
         if { $axis == "x" } {
           set blockage [odb::dbBlockage_create $block $gap_low $from $gap_high $to]

@@ -23,7 +23,67 @@ proc flagged_antenna_pins { report } {
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Slew on extracted wires
+# Repair on global routes keeps 10% of the slew limit in hand, yet a few
+# long buffered nets came out up to 11% over it once routed. Slew is read
+# here on extracted wires at the slow corner, repair_design mends the nets
+# within SLEW_CHECK_MARGIN of the limit, since sign-off's extraction read a
+# net mended to just under it 2% over, only new and resized cells move, and
+# their nets are routed again.
+proc route_instances {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [$inst getMaster]
+  }
+  return $masters
+}
+
+proc route_extract {} {
+  extract_parasitics -ext_model_file $::env(SLEW_CHECK_RULES)
+  write_spef $::env(RESULTS_DIR)/5_2_route_slow.spef
+  read_spef -corner slow $::env(RESULTS_DIR)/5_2_route_slow.spef
+}
+
+for { set round 1 } { 1 } { incr round } {
+  route_extract
+  set over [sta::max_slew_violation_count]
+  utl::info FLW 1030 "Slew on extracted wires, round $round: $over pins over the limit."
+  if { ($round > 1 && $over == 0) || $round > $::env(SLEW_CHECK_ROUNDS) } { break }
+  set before [route_instances]
+  global_route -start_incremental
+  repair_design -slew_margin $::env(SLEW_CHECK_MARGIN)
+  set changed {}
+  set changed_nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] && [dict get $before $name] == [$inst getMaster] } { continue }
+    lappend changed $inst
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getSigType] in {POWER GROUND} || [$iterm getNet] == "NULL" } { continue }
+      lappend changed_nets [$iterm getNet]
+    }
+  }
+  set unlocked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] == "PLACED" && [lsearch -exact $changed $inst] < 0 } {
+      $inst setPlacementStatus LOCKED
+      lappend unlocked $inst
+    }
+  }
+  global_connect
+  detailed_placement
+  foreach inst $unlocked { $inst setPlacementStatus PLACED }
+  foreach net [lsort -unique $changed_nets] {
+    if { [$net getWire] != "NULL" } { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+  utl::info FLW 1031 "Slew round $round: [llength $changed] cells new or resized."
+}
+
 set diode [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
+set antenna_buffer [[ord::get_db] findMaster $::env(ANTENNA_BUFFER)]
 set report $::env(FLOW_REPORTS)/route_antennas.txt
 for { set round 1 } { $round <= $::env(ANTENNA_ROUNDS) } { incr round } {
   write_def $::env(RESULTS_DIR)/5_2_route.def
@@ -34,11 +94,21 @@ for { set round 1 } { $round <= $::env(ANTENNA_ROUNDS) } { incr round } {
   utl::info FLW 1020 "Antenna check round $round: [dict size $pins] pins break a rule."
   if { ![dict size $pins] } { break }
 
-  # A diode just outside the cell or macro edge nearest the pin
+  # A diode just outside the cell or macro edge nearest the pin. A macro pin
+  # gets a buffer there instead, because a diode does not bring a long met4
+  # wire into an SRAM pin within the rule (side-area ratios of 4,000 and
+  # 6,000 against 400 stayed after three diodes).
   global_route -start_incremental
   dict for {pin net_name} $pins {
     set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr { $split - 1 }]]]
+    set inst_name [string range $pin 0 [expr { $split - 1 }]]
+    set inst [$block findInst $inst_name]
+    if { $inst == "NULL" } {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if { $inst == "NULL" } {
+      utl::error FLW 1022 "Antenna check names $pin, which the design does not hold."
+    }
     set iterm [$inst findITerm [string range $pin [expr { $split + 1 }] end]]
     set net [$block findNet $net_name]
     set box [$inst getBBox]
@@ -54,8 +124,17 @@ for { set round 1 } { $round <= $::env(ANTENNA_ROUNDS) } { incr round } {
       2 { set y [expr { [$box yMin] - $step }] }
       3 { set y [expr { [$box yMax] + $step }] }
     }
-    set cell [odb::dbInst_create $block $diode "antenna_diode_${round}_[$net getId]"]
-    [$cell findITerm DIODE] connect $net
+    if { [[$inst getMaster] isBlock] } {
+      set cell [odb::dbInst_create $block $antenna_buffer "antenna_buffer_${round}_[$net getId]"]
+      set pin_net [odb::dbNet_create $block "antenna_pin_${round}_[$net getId]"]
+      $iterm disconnect
+      $iterm connect $pin_net
+      [$cell findITerm A] connect $net
+      [$cell findITerm X] connect $pin_net
+    } else {
+      set cell [odb::dbInst_create $block $diode "antenna_diode_${round}_[$net getId]"]
+      [$cell findITerm DIODE] connect $net
+    }
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
     if { [$net getWire] != "NULL" } {
