@@ -95,6 +95,19 @@ proc signal_iterms { inst direction } {
   return $found
 }
 
+proc is_diode { inst } {
+  string match sky130_fd_sc_hd__diode_* [[$inst getMaster] getName]
+}
+
+# A net's pins other than antenna diodes
+proc logic_iterms { net } {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if { ![is_diode [$iterm getInst]] } { lappend found $iterm }
+  }
+  return $found
+}
+
 proc net_driver { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm getIoType] == "OUTPUT" } { return [$iterm getInst] }
@@ -108,7 +121,7 @@ proc port_chain { bterm } {
   set net [$bterm getNet]
   set cells {}
   while { 1 } {
-    set iterms [$net getITerms]
+    set iterms [logic_iterms $net]
     if { $output } {
       set inst [net_driver $net]
       if { $inst == "" || ![is_buffer $inst] } { break }
@@ -154,12 +167,29 @@ proc tap_place { tap direction } {
 }
 
 set plan {}
+set taken_diodes {}
 foreach bterm $ports {
   lassign [port_chain $bterm] tap cells
   if { $tap == [$bterm getNet] } {
     error "revision B: [$bterm getName] has no port buffer to take out"
   }
   dict set plan [$bterm getName] [list $tap [tap_place $tap [$bterm getIoType]]]
+  # Diodes on the port's net and inside the chain go with it; the new route
+  # gets its own where it needs them.
+  set chain_nets [list [$bterm getNet]]
+  foreach inst $cells {
+    foreach iterm [concat [signal_iterms $inst INPUT] [signal_iterms $inst OUTPUT]] {
+      if { [$iterm getNet] != $tap } { lappend chain_nets [$iterm getNet] }
+    }
+  }
+  foreach net [lsort -unique $chain_nets] {
+    foreach iterm [$net getITerms] {
+      if { [is_diode [$iterm getInst]] } {
+        lappend taken_diodes [[$iterm getInst] getName]
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+  }
   foreach inst $cells {
     set inner {}
     foreach iterm [concat [signal_iterms $inst INPUT] [signal_iterms $inst OUTPUT]] {
@@ -400,6 +430,13 @@ set added {}
 set removed {}
 set resized {}
 set moved {}
+# The router names its diodes as the flow did, and may give a new one the
+# name of a diode that went with an old port chain; such a diode takes a
+# name of the ECO's own.
+foreach name $taken_diodes {
+  set inst [$block findInst $name]
+  if { $inst != "NULL" } { $inst rename "revb_diode_[$inst getId]" }
+}
 set end_cells [cell_places]
 dict for { name place } $end_cells {
   if { [string match sky130_fd_sc_hd__fill_* [lindex $place 0]] } { continue }
