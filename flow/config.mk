@@ -127,8 +127,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.08
 export SETUP_SLACK_MARGIN = 0.4
 export PORT_BUFFER = sky130_fd_sc_hd__buf_4
+
+# Gate copies: one for every 250 um square that holds two or more of a
+# gate's registers. With a least of 32, gates of 32 registers on both faces
+# of a model map kept one tree round the macro, 2.2 ns deep, and pix_clk's
+# insertion delay came out at 3.62 ns; with 2 it is 3.42 ns.
 export CLOCK_GATE_REGION = 250
-export CLOCK_GATE_LEAST = 32
+export CLOCK_GATE_LEAST = 2
 export CLOCK_LEAF_SLEW = 0.19
 export CLOCK_NET_SLEW = 0.38
 
@@ -149,7 +154,7 @@ export ROUTE_LAYER_ADJUSTMENTS = met1 0 met2 0 met3 0 met4 0
 # setup repair takes the flow's own arguments.
 export SLEW_MARGIN = 10
 export SLEW_CHECK_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-export SLEW_CHECK_MARGIN = 5
+export SLEW_CHECK_MARGIN = 10
 export SLEW_CHECK_ROUNDS = 2
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_INCREMENTAL_REPAIR = 1

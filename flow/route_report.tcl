@@ -29,7 +29,7 @@ set dbu [$block getDbUnitsPerMicron]
 # long buffered nets came out up to 11% over it once routed. Slew is read
 # here on extracted wires at the slow corner, repair_design mends the nets
 # within SLEW_CHECK_MARGIN of the limit, since sign-off's extraction read a
-# net mended to just under it 2% over, only new and resized cells move, and
+# net mended to just under it up to 2% over, only new and resized cells move, and
 # their nets are routed again.
 proc route_instances {} {
   set masters {}
