@@ -498,6 +498,240 @@ are stitched after the first global placement. Clock gates are the kit's
 sky130_fd_sc_hd__sdlclkp behind swi_clock_gate, with the test enable driven by
 scan_en, so every gate is open during shift.
 
+Clock gates
+~~~~~~~~~~~
+
+A register group that holds its value for most of a line period loads on a
+clock gated by its own load condition, and its flops are plain scan flops.
+An enable flop would keep its clock and a multiplexer switching on every
+cycle. The groups are the row and record FIFO entries, the record flags and
+landing slots, the remap slots and start values, the compare model words,
+the sequencer entries, the SRAM read-data captures, the register file's
+access, result, view and counter registers, the tracker's walls and filter,
+the cluster bitmaps, records and spans, and the stitcher's views, pair sums
+and search levels. Each element of a gated array has its register in its
+own generate scope. A gate in front of registers with an asynchronous reset
+is also open while the reset is low, so that the reset acts at once in
+simulation too.
+
+The table gives every gate, with gates that differ only in an index on one
+row, the registers behind them in the routed design and the share of
+pix_clk or pclk cycles in which they pass the clock on the workload. It is
+written by ``scripts/gate_duty.py --run build/signoff/biarritz_swi`` from
+run release-1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates
+     - Count
+     - Registers
+     - Duty
+   * - u_cluster.g_bitmap[*].u_gate
+     - 2
+     - 1024
+     - 30.9%
+   * - u_cluster.g_cluster[*].u_gate
+     - 16
+     - 800
+     - 0.0%
+   * - u_cluster.u_record_gate
+     - 1
+     - 32
+     - 0.0%
+   * - u_cluster.u_span_gate
+     - 1
+     - 288
+     - 0.2%
+   * - u_compare.u_model_gate
+     - 1
+     - 128
+     - 15.4%
+   * - u_line_buf_0.g_p0_capture.u_p0_capture_gate
+     - 1
+     - 32
+     - 13.4%
+   * - u_line_buf_0.u_p1_capture_gate
+     - 1
+     - 32
+     - 13.4%
+   * - u_line_buf_1.g_p0_capture.u_p0_capture_gate
+     - 1
+     - 32
+     - 13.4%
+   * - u_line_buf_1.u_p1_capture_gate
+     - 1
+     - 32
+     - 13.4%
+   * - u_model_map_0.u_p0_capture_gate
+     - 1
+     - 32
+     - 0.0%
+   * - u_model_map_0.u_p1_capture_gate
+     - 1
+     - 32
+     - 15.4%
+   * - u_model_map_1.u_p0_capture_gate
+     - 1
+     - 32
+     - 0.0%
+   * - u_model_map_1.u_p1_capture_gate
+     - 1
+     - 32
+     - 15.4%
+   * - u_model_map_2.u_p0_capture_gate
+     - 1
+     - 32
+     - 0.0%
+   * - u_model_map_2.u_p1_capture_gate
+     - 1
+     - 32
+     - 15.4%
+   * - u_model_map_3.u_p0_capture_gate
+     - 1
+     - 32
+     - 0.0%
+   * - u_model_map_3.u_p1_capture_gate
+     - 1
+     - 32
+     - 15.4%
+   * - u_record_ctrl.g_landing[*].u_landing_gate
+     - 3
+     - 99
+     - 0.0%
+   * - u_record_ctrl.g_last_flag[*].u_flag_gate
+     - 16
+     - 256
+     - 0.0%
+   * - u_record_ctrl.u_hold_gate
+     - 1
+     - 32
+     - 0.0%
+   * - u_record_ctrl.u_write_gate
+     - 1
+     - 33
+     - 0.0%
+   * - u_record_fifo.u_p1_capture_gate
+     - 1
+     - 32
+     - 0.0%
+   * - u_regs.g_counter[*].u_counter_gate
+     - 7
+     - 112
+     - 0.0%
+   * - u_regs.g_view[*].u_init_gate
+     - 3
+     - 78
+     - 0.0%
+   * - u_regs.g_view[*].u_window_gate
+     - 3
+     - 60
+     - 0.0%
+   * - u_regs.u_access_gate
+     - 1
+     - 45
+     - 1.9%
+   * - u_regs.u_result_gate
+     - 1
+     - 33
+     - 1.9%
+   * - u_remap.g_slot[*].u_slot_gate
+     - 4
+     - 128
+     - 13.4%
+   * - u_remap.u_start_gate
+     - 1
+     - 78
+     - 0.2%
+   * - u_row_buf_0.g_p0_capture.u_p0_capture_gate
+     - 1
+     - 32
+     - 17.6%
+   * - u_row_buf_0.u_p1_capture_gate
+     - 1
+     - 32
+     - 17.6%
+   * - u_row_buf_1.g_p0_capture.u_p0_capture_gate
+     - 1
+     - 32
+     - 17.6%
+   * - u_row_buf_1.u_p1_capture_gate
+     - 1
+     - 32
+     - 17.6%
+   * - u_row_out.g_entry[*].u_entry_gate
+     - 8
+     - 272
+     - 3.9%
+   * - u_sequencer.g_entry[*].u_entry_gate
+     - 8
+     - 128
+     - 0.0%
+   * - u_stitch.g_view[*].u_head_gate
+     - 3
+     - 672
+     - 5.1%
+   * - u_stitch.g_view[*].u_tail_gate
+     - 3
+     - 352
+     - 0.5%
+   * - u_stitch.u_pairs_gate
+     - 1
+     - 54
+     - 12.3%
+   * - u_stitch.u_search.u_best_gate
+     - 1
+     - 34
+     - 0.1%
+   * - u_stitch.u_search.u_fetch_gate
+     - 1
+     - 16
+     - 0.2%
+   * - u_stitch.u_search.u_gate_01
+     - 1
+     - 272
+     - 4.1%
+   * - u_stitch.u_search.u_gate_12
+     - 1
+     - 272
+     - 4.3%
+   * - u_stitch.u_search.u_gate_20
+     - 1
+     - 272
+     - 4.1%
+   * - u_stitch.u_search.u_level_1_gate
+     - 1
+     - 92
+     - 0.7%
+   * - u_stitch.u_search.u_level_2_gate
+     - 1
+     - 34
+     - 0.7%
+   * - u_stitch.u_sum_gate
+     - 1
+     - 12
+     - 12.3%
+   * - u_stitch.u_window_gate
+     - 1
+     - 96
+     - 0.2%
+   * - u_tracker.g_wall[*].u_first_gate
+     - 3
+     - 30
+     - 0.5%
+   * - u_tracker.g_wall[*].u_last_gate
+     - 3
+     - 30
+     - 1.5%
+   * - u_tracker.u_filter_gate
+     - 1
+     - 99
+     - 0.2%
+   * - u_tracker.u_update_gate
+     - 1
+     - 81
+     - 0.3%
+
 Memories
 --------
 
@@ -602,7 +836,9 @@ included. With 2,091,716.6 um2 of macros at 45% utilization that gives a
 core of 1,922.80 x 2,885.92 um (5.549 mm2, rounded up to whole sites and
 rows) and a die of 1,943.04 x 2,907.68 um (5.650 mm2). The outline is fixed
 from here on. An RTL change after freeze needs a reason from a report, a
-review or a failing test, and its commit gives that reason.
+review or a failing test, and its commit gives that reason. The clock gates
+of release 1.1 (commit 43a7de1) are such a change: release 1.0's power
+report put 29 of the standard cells' 33.8 mW in flops and the clock network.
 
 Floorplan
 ---------
@@ -638,7 +874,9 @@ half and the memories are placed by how far their data must travel.
 Macros are placed by script from instance-name queries, in N, FN, S or FS
 orientation, so that the busier port faces its reader. Each buffer read on
 both ports keeps a flop channel along its north and its south face. Channels
-get soft placement blockages at their mouths.
+get soft placement blockages at their mouths, and a channel of at most 80 um
+over its whole length, because the pins on both its sides fill it with
+wires.
 
 Pins
 ~~~~
@@ -664,19 +902,23 @@ capture flops. pclk gets a small tree of its own.
 The trunk is two large clock inverters, one just inside the pin and one at
 the core's centre, on the pin's row through the channel between the line and
 row buffers. Each clock gate whose registers spread over more than a 250 um
-square is copied once for each such square that holds 32 or more of them,
+square is copied once for each such square that holds two or more of them,
 the copy placed at their centre and sharing the gate's clock, enable and test
-enable; smaller groups join the nearest copy. The trees behind the gates and
+enable; a lone register joins the nearest copy. The 119 gates of release 1.1
+have 154 copies. With copies only for squares of 32 registers, the gates of
+the model maps' read-data captures, whose registers stand on both faces of a
+macro, each kept one tree round the macro, 2.2 ns deep, and the whole tree
+came out 0.12 ns over its limit. The trees behind the gates and
 their copies are built first, of buffers only, so that the tree below the
 trunk can balance them; each gate drives its own tree. After the trees, every
 tree cell whose loads see a slow edge at the slow corner is sized up within
 its family, with aims below sign-off's limits: 0.19 ns at register clock pins
 (150 ps at the typical corner is the limit) and 0.38 ns at the inputs of tree
-cells (0.5 ns). The tree builder aims at 0.22 ns at register clock pins.
+cells (0.5 ns). The tree builder aims at 0.18 ns at register clock pins.
 
-Measured on the routed design of run full-2 by the project's clock check at
-the slow corner, over 8,647 register and 18 macro clock pins: insertion
-delay 3.238 ns and skew 0.443 ns.
+Measured on the routed design of run release-1.1 by the project's clock
+check at the slow corner, over 8,647 register and 18 macro clock pins:
+insertion delay 3.419 ns and skew 0.376 ns.
 
 Sign-off level
 ~~~~~~~~~~~~~~
@@ -752,11 +994,12 @@ designed rather than left to the tree builder.
 
 IR drop. 3% of the 1.8 V typical supply is 54 mV per rail. 40 mW of macros and
 an estimated 30 mW of logic draw about 40 mA, shared by about 49 met5 strap
-pairs fed at both ends. Run release-1.0 measured 104.9 mW on the workload at
-the typical corner, the macros at the powers above, about 58 mA, and a
-static drop of 4.09 mV (0.23%) on VPWR and 3.40 mV (0.19%) on VGND. Both
-figures are estimates, since the macros' share rests on the powers above
-rather than on a model of the SRAMs.
+pairs fed at both ends. Run release-1.1 measured 94.0 mW on the workload at
+the typical corner, 22.9 mW of it in standard cells and the macros at the
+powers above, about 52 mA, and a static drop of 3.78 mV (0.21%) on VPWR and
+3.13 mV (0.17%) on VGND. Both figures are estimates, since the macros' share
+rests on the powers above rather than on a model of the SRAMs. Release 1.0,
+before the clock gates, measured 104.9 mW with 33.8 mW in standard cells.
 
 Revision B
 ----------
