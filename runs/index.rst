@@ -168,3 +168,13 @@ means the stage did not produce that figure.
      - 0
      - 528,367 um2 cells (A)
      - release-1.0.1
+   * - recovery of cells, area and power, clock gates
+     - fabea93
+     - routed, filled, GDS
+     - +0.330
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 477,604 um2 cells (A)
+     - recovery-1
