@@ -178,3 +178,13 @@ means the stage did not produce that figure.
      - 0
      - 477,604 um2 cells (A)
      - recovery-1
+   * - release 1.1, make signoff from a clean checkout, both revisions
+     - fabea93
+     - routed, filled, GDS, views
+     - +0.330
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 477,604 um2 cells (A)
+     - release-1.1
