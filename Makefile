@@ -190,8 +190,9 @@ check-floorplan: $(RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def \
 	  --outline $(FLOW_REPORTS)/outline.txt --config flow/config.mk $(addprefix --lef ,$(CHECK_LEFS))
 
-# The check must fail on a wrong outline
-check-floorplan-fails: $(KIT_FILES)
+# The check must fail on a wrong outline, and on the placement with its
+# spare groups taken out
+check-floorplan-fails: $(KIT_FILES) $(RESULTS)/3_place.odb
 	mkdir -p $(FLOW)
 	if python3 scripts/check_floorplan.py --def tests/cases/wrong_outline/placed.def \
 	    --outline tests/cases/wrong_outline/outline.txt --config flow/config.mk --checks outline \
@@ -200,6 +201,15 @@ check-floorplan-fails: $(KIT_FILES)
 	fi
 	grep 'FAIL outline' $(FLOW)/check_floorplan_fails.log
 	@echo "The floorplan check failed on the wrong outline, as it must."
+	sed '/^COMPONENTS/,/^END COMPONENTS/{/^ *- spare_/d}' $(RESULTS)/3_place.def > $(FLOW)/placed_without_spares.def
+	! grep -q '^ *- spare_[0-9a-z_]* sky130_fd_sc_hd__' $(FLOW)/placed_without_spares.def
+	if python3 scripts/check_floorplan.py --def $(FLOW)/placed_without_spares.def \
+	    --outline $(FLOW_REPORTS)/outline.txt --config flow/config.mk --checks spares \
+	    $(addprefix --lef ,$(CHECK_LEFS)) > $(FLOW)/check_spares_fails.log 2>&1; then \
+	  cat $(FLOW)/check_spares_fails.log; echo "The floorplan check passed a placement without spare cells."; exit 1; \
+	fi
+	grep 'FAIL spares' $(FLOW)/check_spares_fails.log
+	@echo "The floorplan check failed on the placement without spare cells, as it must."
 
 # What CI runs of the layout
 .PHONY: flow-ci

@@ -84,6 +84,26 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export PLACE_REPEATER_INVERTER = sky130_fd_sc_hd__inv_2
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/scan_enable_check.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_report.tcl
+
+# Spare cells
+# Groups for metal-only fixes are added once the cells have settled, before
+# legalization. A group holds what a small fix of a few gates needs: two
+# NAND2 and two NOR2, two inverters, an AND-OR and an OR-AND gate, a 2:1 mux,
+# an XOR, a weak and a strong buffer, a flop with an asynchronous reset and
+# an antenna diode, since a change in metal alone can't add one. Every
+# register lies within 140 um of a group (about 150 once legalized), and
+# within 100 um in the control modules.
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/spare_cells.tcl
+export SPARE_RADIUS = 140
+export SPARE_CONTROL_RADIUS = 100
+export SPARE_CONTROL_MODULES = u_apb u_regs u_sequencer u_tracker u_cluster
+export SPARE_MIX = nand2_0=sky130_fd_sc_hd__nand2_1 nand2_1=sky130_fd_sc_hd__nand2_1 \
+  nor2_0=sky130_fd_sc_hd__nor2_1 nor2_1=sky130_fd_sc_hd__nor2_1 \
+  inv_0=sky130_fd_sc_hd__inv_2 inv_1=sky130_fd_sc_hd__inv_2 \
+  a21oi=sky130_fd_sc_hd__a21oi_1 o21ai=sky130_fd_sc_hd__o21ai_1 \
+  mux2=sky130_fd_sc_hd__mux2_1 xor2=sky130_fd_sc_hd__xor2_1 \
+  buf2=sky130_fd_sc_hd__buf_2 buf8=sky130_fd_sc_hd__buf_8 \
+  dfrtp=sky130_fd_sc_hd__dfrtp_1 diode=sky130_fd_sc_hd__diode_2
 export SCAN_CHAINS_PIX = 7
 
 # scan_en tree

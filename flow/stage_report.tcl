@@ -1,3 +1,5 @@
+source $::env(PROJECT_ROOT)/flow/timing_checks.tcl
+
 # Slack of a stage at both corners, with the test pins free and held at 0
 # The worst functional paths go beside the summary.
 
@@ -30,7 +32,8 @@ proc report_stage_timing { stage file } {
 # Constraint gaps after the tree
 # Once the port delays refer to a register's clock pin, the timer lists
 # inputs that drive nothing (the unread APB address bits and PENABLE) as
-# unconstrained endpoints. Those are dropped; every other gap stops the flow.
+# unconstrained endpoints. Those are dropped, as are the clock pins of spare
+# flops, which are tied low. Every other gap stops the flow.
 proc require_constrained_after_tree { report } {
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops \
     -generated_clocks > $report
@@ -45,6 +48,7 @@ proc require_constrained_after_tree { report } {
       continue
     }
     if { ![regexp {^\s+(\S+)} $line -> name] } { continue }
+    if { [string match "*unclocked register*" $section] && [constant_tied_pin $name] } { continue }
     if { [string match "*unconstrained endpoints*" $section] } {
       set bterm [$block findBTerm $name]
       if { $bterm != "NULL" && [$bterm getIoType] == "INPUT" } {

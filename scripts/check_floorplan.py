@@ -11,7 +11,9 @@ NORTH_LAYER = "met2"
 SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
 MACRO_ORIENTATIONS = {"N", "FN", "S", "FS"}
 PIX_CHAINS = 7
-CHECKS = ["outline", "macros", "pins", "scan", "layers"]
+SPARE_REACH = 150.0
+SPARE_AREA_SHARE = 0.02
+CHECKS = ["outline", "macros", "pins", "scan", "layers", "spares"]
 
 
 def bits(name, msb, lsb):
@@ -157,7 +159,8 @@ def parse_section(design, section, body):
 def read_settings(path):
     settings = {}
     with open(path) as stream:
-        for line in stream:
+        text = stream.read().replace("\\\n", " ")
+        for line in text.splitlines():
             match = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
@@ -510,6 +513,80 @@ def check_layers(design, settings):
     return faults, f"signals on {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[-1]}"
 
 
+def is_register(master):
+    return re.match(r"sky130_fd_sc_hd__(s?e?df|s?dl(clkp|x|rt))", master) is not None
+
+
+def cell_area(design, masters, names):
+    area = 0.0
+    for name in names:
+        width, height = masters[design["components"][name]["master"]]["size"]
+        area += width * height
+    return area
+
+
+def cell_centre(design, masters, name):
+    entry = design["components"][name]
+    width, height = masters[entry["master"]]["size"]
+    dbu = design["dbu"]
+    return entry["place"][0] / dbu + width / 2, entry["place"][1] / dbu + height / 2
+
+
+def check_spares(design, masters, settings):
+    faults = []
+    mix = dict(word.split("=") for word in settings["SPARE_MIX"].split())
+    mix["tie"] = "sky130_fd_sc_hd__conb_1"
+    groups = {}
+    for name, entry in design["components"].items():
+        match = re.fullmatch(r"(spare_\d{3})_(\w+)", name)
+        if match:
+            groups.setdefault(match.group(1), {})[match.group(2)] = name
+    if not groups:
+        return ["the placement holds no spare groups"], ""
+    for group, members in sorted(groups.items()):
+        for kind, master in mix.items():
+            if kind not in members:
+                faults.append(f"{group} has no {kind}")
+            elif design["components"][members[kind]]["master"] != master:
+                faults.append(f"{group}_{kind} is a {design['components'][members[kind]]['master']}, not {master}")
+        for kind in members:
+            if kind not in mix:
+                faults.append(f"{group}_{kind} is not in the mix")
+
+    centres = {}
+    for group, members in groups.items():
+        points = [cell_centre(design, masters, name) for name in members.values()]
+        centres[group] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+    spare_cells = {name for members in groups.values() for name in members.values()}
+    cells = [name for name, entry in design["components"].items()
+             if masters.get(entry["master"], {}).get("class") == "CORE"
+             and not re.match(r"sky130_fd_sc_hd__(fill|decap|tapvpwrvgnd)", entry["master"])]
+    registers = [name for name in cells if is_register(design["components"][name]["master"]) and name not in spare_cells]
+    if not registers:
+        return faults + ["the placement holds no registers"], ""
+    worst = 0.0
+    far = []
+    for name in registers:
+        x, y = cell_centre(design, masters, name)
+        distance = min(math.hypot(x - cx, y - cy) for cx, cy in centres.values())
+        worst = max(worst, distance)
+        if distance > SPARE_REACH:
+            far.append((distance, name))
+    for distance, name in sorted(far, reverse=True):
+        faults.append(f"register {name} is {distance:.1f} um from the nearest spare group (at most {SPARE_REACH:.0f})")
+
+    spare_area = cell_area(design, masters, spare_cells)
+    total_area = cell_area(design, masters, cells)
+    share = spare_area / total_area
+    if share > SPARE_AREA_SHARE:
+        faults.append(f"spare cells take {100 * share:.2f}% of the cell area (at most {100 * SPARE_AREA_SHARE:.0f}%)")
+    summary = (f"{len(groups)} groups, {len(spare_cells)} cells, {spare_area:.1f} um2 "
+               f"({100 * share:.2f}% of {total_area:.1f} um2); {len(registers)} registers, "
+               f"farthest {worst:.1f} um from a group")
+    return faults, summary
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -537,6 +614,8 @@ def main():
                 faults, summary = check_scan(design, masters)
             elif check == "layers":
                 faults, summary = check_layers(design, settings)
+            elif check == "spares":
+                faults, summary = check_spares(design, masters, settings)
             else:
                 faults, summary = [f"no check named {check}"], ""
         except (KeyError, ValueError, IndexError) as error:
