@@ -59,3 +59,34 @@ equiv-fault: $(SYNTH_NETLIST)
 	! cmp -s $(SYNTH_NETLIST) build/eq/fault.v
 	status=0; tclsh tools/eqcheck.tcl netlist=build/eq/fault.v out=build/eq/fault $(EQ_ARGS) || status=$$?; \
 	    echo "eqcheck exit $$status on the changed netlist"; test $$status -eq 1
+
+# Revision A1: the patched copy of the RTL, with the same script and settings
+# Its files are made by mk/reva1.mk, so the run is keyed in the recipe, once
+# they exist.
+REVA1_SYNTH_DIR := build/reva1/synth
+REVA1_SYNTH_SOURCES := $(patsubst rtl/%,build/reva1/rtl/%,$(SYNTH_SOURCES))
+REVA1_SYNTH_NETLIST := $(REVA1_SYNTH_DIR)/$(SYNTH_TOP).v
+
+.PHONY: reva1-synth
+
+$(REVA1_SYNTH_DIR)/inputs.sha: FORCE $(REVA1_SYNTH_SOURCES)
+	@mkdir -p $(@D)
+	@{ echo $(REVA1_SYNTH_SOURCES) lanes$(SYNTH_LANES) threads$(SYNTH_THREADS); \
+	  cat $(REVA1_SYNTH_SOURCES) constraints/func.sdc tools/synth.tcl tools/synth.mk; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "revision A1 synthesis: inputs changed"; fi
+
+$(REVA1_SYNTH_NETLIST): $(REVA1_SYNTH_DIR)/inputs.sha
+	rm -rf $(REVA1_SYNTH_DIR)/stages $(REVA1_SYNTH_DIR)/hints $(REVA1_SYNTH_DIR)/reports $@
+	printf '%s\n' $(REVA1_SYNTH_SOURCES) > $(REVA1_SYNTH_DIR)/sources.txt
+	gatesyn --run-record $(REVA1_SYNTH_DIR)/run.json tools/synth.tcl sources=$(REVA1_SYNTH_DIR)/sources.txt \
+	    out=$(REVA1_SYNTH_DIR) lanes=$(SYNTH_LANES) threads=$(SYNTH_THREADS) > $(REVA1_SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(REVA1_SYNTH_DIR)/synth.log; exit 1; }
+	grep -h '\[FLOW-040\]' $(REVA1_SYNTH_DIR)/synth.log
+
+# Cell count beside revision A's
+reva1-synth: $(REVA1_SYNTH_NETLIST)
+	@for dir in $(SYNTH_DIR) $(REVA1_SYNTH_DIR); do \
+	    count=$$(awk '$$3 == "cells" && NF == 3 { print $$1 }' $$dir/reports/cells.txt); \
+	    test -n "$$count" || { echo "no cell count in $$dir/reports/cells.txt"; exit 1; }; \
+	    echo "$$dir: $$count cells, $$(sed -n 's/^registers //p' $$dir/reports/results.txt) registers"; \
+	done
