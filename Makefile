@@ -223,7 +223,7 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(BUILD)/signoff-function
 
 # What CI runs, in this order
-CI_STEPS := signoff-function flow-ci equiv
+CI_STEPS := signoff-function flow-ci equiv reva1-counters reva1-counters-fails reva1-design
 
 # $(1): steps that all run; the caller fails when any of them failed
 define run_steps
@@ -256,6 +256,7 @@ signoff:
 # Scan shift, four-state reset and APB crossing simulations
 include tools/xsim.mk
 include mk/crossing.mk
+include mk/reva1.mk
 
 SCAN_SIM := $(BUILD)/scan-sim
 SCAN_SIM_DEF ?= $(RESULTS)/3_place.def

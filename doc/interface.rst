@@ -163,8 +163,9 @@ row must be remapped
 Register write and the logic that uses it   Tracker registers take effect at the next row end, STITCH_DEFAULT at the
                                             first row of the next frame, COMPARE_K from a beat that is free; the
                                             order against the row in flight is free.
-Write of an RC register and an increment    The clear wins: the counter reads zero afterwards.
-in the same cycle
+Write of an RC register and an increment    In revision A the clear wins, and the counter reads zero afterwards.
+in the same cycle                           In revision A1 the increment counts, and the counter reads 1 (or 2
+                                            when ROWS_MALFORMED or WALLS_LOST steps by two).
 APB access and pix_rst_n                    An access in flight may or may not take effect, even if it ends with
                                             PSLVERR; one that starts after pclk has seen the reset ends at once
                                             with PSLVERR and no effect. The first access after the reset ends
