@@ -110,6 +110,7 @@ module swi_tb;
   swi_epoch epochs[$];
   swi_epoch epoch;
   map_t tb_map;
+  remap_row_t last_stitched_row;
 
   // Expectations that reset and the tests steer
   bit drops_allowed;
@@ -392,6 +393,7 @@ module swi_tb;
         return;
       end
       stitch.add_row(item.remapped);
+      last_stitched_row = item.remapped;
       log_sent(item, expected, epoch.beat_cycles.size() - OUT_BEATS);
       return;
     end
@@ -1845,6 +1847,7 @@ module swi_tb;
 
   // Lost walls, radius clamps, centres at the limits, INIT loads
   task automatic test_tracker();
+    view_shape_t normal_views[VIEWS];
     learn_and_load();
 
     // Lost walls: a flat view, then a view with a single step
@@ -1863,6 +1866,31 @@ module swi_tb;
     drain();
     settle_events();
     check_state("lost walls");
+
+    // Walls 1 to 128 pixels apart, each first wall with that bit clear, so the two walls differ in one bit alone
+    normal_views = scene.views;
+    foreach (scene.views[v])
+      scene.views[v].single_wall = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      scene.views[0].first_wall = (k == 7) ? 64 : 256;
+      scene.views[1].first_wall = 512;
+      scene.views[2].first_wall = 768;
+      foreach (scene.views[v])
+        scene.views[v].last_wall = scene.views[v].first_wall + (1 << k);
+      send_good_row(1, 16 + k, 1'b0);
+    end
+    settle_and_check("walls one bit apart");
+    reg_check(ADDR_WALLS_LOST, counter_expected(ADDR_WALLS_LOST), "WALLS_LOST after walls one bit apart");
+
+    // One step in each window, the other wall lying beyond the window's end
+    scene.views[0].last_wall = 340;
+    scene.views[1].last_wall = 680;
+    scene.views[2].last_wall = 1015;
+    send_good_row(1, 24, 1'b0);
+    send_good_row(1, 25, 1'b0);
+    settle_and_check("one step in each window");
+    reg_check(ADDR_WALLS_LOST, counter_expected(ADDR_WALLS_LOST), "WALLS_LOST after one step in each window");
+    scene.views = normal_views;
 
     // RADIUS_MAX saturates at 160, and the measurement and the filter are clamped
     reg_write(ADDR_RADIUS_MAX, 200);
@@ -1933,6 +1961,10 @@ module swi_tb;
     check_state("threshold 0");
     reg_write(ADDR_WALLS_LOST, 0);
     reg_check(ADDR_WALLS_LOST, 0, "WALLS_LOST after a write");
+    if (counter_expected(ADDR_FRAMES) == 0)
+      fail("no frame has ended before FRAMES is cleared, so the clear is not exercised");
+    reg_write(ADDR_FRAMES, 0);
+    reg_check(ADDR_FRAMES, 0, "FRAMES after a write");
 
     // An INIT load on a row whose walls are lost, a window that starts at pixel 0 and one that starts above its end
     reg_write(ADDR_TRACK_THRESHOLD, 20);
@@ -2226,6 +2258,7 @@ module swi_tb;
   // Seam offsets: a rotated and stretched view, defaults at the extremes, offsets of 8, bands that add no row,
   // and seams whose totals tie
   task automatic test_stitch();
+    swi_stitch_model last_row_alone;
     scene.views[1].texture_shift = 3.0;
     scene.views[2].texture_shift = -2.0;
     scene.views[2].texture_scale = 1.02;
@@ -2296,6 +2329,30 @@ module swi_tb;
     settle_and_check("marks at pixels 374, 375 and 385");
     scene.mark_pixel.delete();
     scene.mark_value.delete();
+
+    // A band whose last row favours other offsets than the fifteen rows before it. The offsets come from the
+    // band's sums, so they follow the fifteen rows.
+    foreach (scene.views[v])
+      scene.views[v].flat = 1'b0;
+    scene.noise = 2;
+    scene.views[1].texture_shift = 3.0;
+    scene.views[2].texture_shift = -2.0;
+    scene.views[2].texture_scale = 1.02;
+    send_frame(4, 15, 80);
+    scene.views[1].texture_shift = -8.0;
+    scene.views[2].texture_shift = 0.0;
+    scene.views[2].texture_scale = 1.0;
+    send_frame(4, 1, 95);
+    settle_and_check("a band whose last row differs");
+    last_row_alone = new();
+    last_row_alone.add_row(last_stitched_row);
+    last_row_alone.band_end();
+    info($sformatf("offsets of the band: d01 %0d d12 %0d d20 %0d; of its last row alone: d01 %0d d12 %0d d20 %0d",
+                   stitch.d01, stitch.d12, stitch.d20, last_row_alone.d01, last_row_alone.d12, last_row_alone.d20));
+    if (last_row_alone.state_word() == stitch.state_word())
+      fail("the last row of the band alone gives the band's offsets, so the sums over the band are not exercised");
+    send_frame(4, 2, 96);
+    settle_and_check("rows after the band whose last row differs");
   endtask
 
   initial begin
