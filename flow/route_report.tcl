@@ -1,5 +1,8 @@
 # Routed design: antennas as sign-off counts them
 
+# Cells placed here keep a site clear beside each tie cell (npc.2)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
 # The router's own check weighs gate and diffusion area differently from
 # OpenROAD's check_antennas, and passed a 200 um met4 wire into an SRAM data
 # pin at a side-area ratio of 1,064 against 400. So the routed design is
