@@ -152,16 +152,19 @@ PICTURE_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 picture_def_placed := $(RESULTS)/3_place.def
 picture_def_routed := $(FINAL_DEF)
 
+picture_def_spares := $(FINAL_DEF)
+picture_env_spares := PICTURE_HIDE_ROUTING=1 PICTURE_INSTANCES='spare_*'
 doc/images/placed.png: $(RESULTS)/3_place.odb flow/picture.tcl
 doc/images/routed.png: $(FINAL_DEF) flow/picture.tcl
+doc/images/spares.png: $(FINAL_DEF) flow/picture.tcl
 doc/images/%.png:
 	mkdir -p $(@D)
 	rm -f $@
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(picture_def_$*) PICTURE_FILE=$@ LEF_FILES="$(PICTURE_LEFS)" \
-	  $(PICTURE_EXE) -threads $(NUM_CORES) -exit flow/picture.tcl
+	  $(picture_env_$*) $(PICTURE_EXE) -threads $(NUM_CORES) -exit flow/picture.tcl
 
 .PHONY: picture
-picture: doc/images/placed.png doc/images/routed.png
+picture: doc/images/placed.png doc/images/routed.png doc/images/spares.png
 
 # Revision B groundwork: the m_def flops, the port slack that revision A
 # leaves, and the free rows of the east strip, on the routed design
@@ -211,6 +214,13 @@ check-floorplan-fails: $(KIT_FILES) $(RESULTS)/3_place.odb
 	grep 'FAIL spares' $(FLOW)/check_spares_fails.log
 	@echo "The floorplan check failed on the placement without spare cells, as it must."
 
+# Spare cells of the routed design, leakage at the typical corner
+.PHONY: spare-report
+spare-report: $(FINAL_DEF)
+	python3 scripts/spare_report.py --def $(FINAL_DEF) --liberty $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	  $(addprefix --lef ,$(CHECK_LEFS)) > $(FLOW_REPORTS)/spare_report.txt || { cat $(FLOW_REPORTS)/spare_report.txt; exit 1; }
+	cat $(FLOW_REPORTS)/spare_report.txt
+
 # What CI runs of the layout
 .PHONY: flow-ci
 flow-ci: place check-floorplan check-floorplan-fails signoff-early
@@ -257,6 +267,7 @@ signoff:
 include tools/xsim.mk
 include mk/crossing.mk
 include mk/reva1.mk
+include mk/reva1_eco.mk
 
 SCAN_SIM := $(BUILD)/scan-sim
 SCAN_SIM_DEF ?= $(RESULTS)/3_place.def

@@ -928,6 +928,48 @@ partition, so there is no flat timing across a hierarchy to run: every path,
 macro pins included, is timed in the block's own sign-off run, in both modes
 at the slow, typical and fast corners.
 
+Spare cells
+~~~~~~~~~~~
+
+Revision A carries spare cells, so that a late fix can be made in the metal
+masks alone. They stand in groups, and each group holds what a fix of a few
+gates needs:
+
+=====================  =====  ===============================================
+Cell                   Count  Use
+=====================  =====  ===============================================
+nand2_1, nor2_1        2, 2   any small function, with its inversion
+inv_2                  2      polarity, or a weak buffer
+a21oi_1, o21ai_1       1, 1   a set or clear term added to a next state in one
+                              cell (old OR a AND b, old AND (a OR b))
+mux2_1                 1      a choice between the old and a new next state
+xor2_1                 1      a flipped compare, a parity or a toggle
+buf_2, buf_8           1, 1   a rerouted net that got long or gained loads
+dfrtp_1                1      one new state bit, reset like the design's flops
+diode_2                1      an antenna rule broken by a rerouted net, since
+                              a change in metal alone can't add a diode
+conb_1                 1      ties every input of the group low
+=====================  =====  ===============================================
+
+The groups are added by flow/spare_cells.tcl after global placement, before
+legalization. It takes the placed registers by query and covers them
+greedily from south to north: a register that no group reaches yet seeds a
+group at the register nearest to the mean of its uncovered neighbours, so
+that a group always stands in a row among registers, never over a macro or
+in the free south end. The reach is 140 um, and 100 um for the registers of
+the APB slave, the register file, the sequencer, the tracker and the
+clusterer, where fixes are most likely. The gates are dont_touch. The flop is
+left free, because the tree builder stops on a dont_touch register, and its
+clock is tied low, so it is no clock sink. Spare flops join no scan chain.
+
+The floorplan check in CI holds the groups to this plan on the placed
+design: the mix of every group, every register within 150 um of a group's
+centre, and the spare cells at most 2% of the standard-cell area. Run
+release-1.2 has 75 groups of 15 cells, 1,125 cells with 7,788.7 um2, 1.60%
+of the 485,877 um2 of standard cells of the routed design, and 4.04 nW of
+leakage at the typical corner (``make spare-report``). The farthest register
+is 140.4 um from a group.
+
 Power
 ~~~~~
 

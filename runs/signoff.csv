@@ -2,34 +2,34 @@ name,figure,value
 biarritz_swi,bench_input_stall_cycles,0
 biarritz_swi,bench_row_cycles,280
 biarritz_swi,bench_row_latency_cycles,196
-biarritz_swi,cell_area_um2,477604
+biarritz_swi,cell_area_um2,485877
 biarritz_swi,core_area_um2,5.54905e+06
 biarritz_swi,die_area_um2,5.64974e+06
 biarritz_swi,excepted_endpoints,2702
 biarritz_swi,exceptions,14
-biarritz_swi,hold_slack_ns,0.087643
+biarritz_swi,hold_slack_ns,0.094196
 biarritz_swi,max_delays_ns,13.333
 biarritz_swi,period_ns,13.333
-biarritz_swi,power_mw,93.9698
-biarritz_swi,setup_slack_ns,0.329988
-biarritz_swi,standard_cell_power_mw,22.8732
+biarritz_swi,power_mw,94.0894
+biarritz_swi,setup_slack_ns,0.307676
+biarritz_swi,standard_cell_power_mw,22.9928
 biarritz_swi,synth_cells,27383
-biarritz_swi,timed_endpoints,41053
-biarritz_swi,wire_length_um,2.43983e+06
+biarritz_swi,timed_endpoints,41059
+biarritz_swi,wire_length_um,2.44583e+06
 biarritz_swi_revb,bench_input_stall_cycles,0
 biarritz_swi_revb,bench_row_cycles,280
 biarritz_swi_revb,bench_row_latency_cycles,196
-biarritz_swi_revb,cell_area_um2,478835
+biarritz_swi_revb,cell_area_um2,487113
 biarritz_swi_revb,core_area_um2,5.54905e+06
 biarritz_swi_revb,die_area_um2,5.64974e+06
-biarritz_swi_revb,eco_touched_share,0.00622008
+biarritz_swi_revb,eco_touched_share,0.00604404
 biarritz_swi_revb,excepted_endpoints,2702
 biarritz_swi_revb,exceptions,14
-biarritz_swi_revb,hold_slack_ns,0.087643
+biarritz_swi_revb,hold_slack_ns,0.094196
 biarritz_swi_revb,max_delays_ns,13.333
 biarritz_swi_revb,period_ns,13.333
-biarritz_swi_revb,power_mw,93.9757
-biarritz_swi_revb,setup_slack_ns,0.110241
+biarritz_swi_revb,power_mw,94.0931
+biarritz_swi_revb,setup_slack_ns,0.153815
 biarritz_swi_revb,synth_cells,27383
-biarritz_swi_revb,timed_endpoints,41053
-biarritz_swi_revb,wire_length_um,2.50633e+06
+biarritz_swi_revb,timed_endpoints,41059
+biarritz_swi_revb,wire_length_um,2.51238e+06

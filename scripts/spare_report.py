@@ -1,0 +1,96 @@
+#!/usr/bin/env python3
+"""Spare cells of a layout: groups, cells by kind, area and leakage."""
+
+import argparse
+import re
+import sys
+from collections import Counter
+
+
+def read_sizes(paths):
+    sizes = {}
+    for path in paths:
+        master = None
+        with open(path) as stream:
+            for line in stream:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    master = words[1]
+                elif master and words and words[0] == "SIZE":
+                    sizes[master] = float(words[1]) * float(words[3])
+    return sizes
+
+
+def read_leakage(path, masters):
+    leakage = {}
+    unit = None
+    cell = None
+    with open(path) as stream:
+        for line in stream:
+            match = re.search(r'leakage_power_unit\s*:\s*"1(\w+)"', line)
+            if match:
+                unit = {"pW": 1e-3, "nW": 1.0, "uW": 1e3, "mW": 1e6}[match.group(1)]
+            match = re.match(r'\s*cell\s*\(\s*"?(\w+)"?\s*\)', line)
+            if match:
+                cell = match.group(1)
+            match = re.match(r"\s*cell_leakage_power\s*:\s*([-+0-9.eE]+)", line)
+            if match and cell in masters and cell not in leakage:
+                leakage[cell] = float(match.group(1))
+    if unit is None:
+        raise ValueError(f"no leakage_power_unit in {path}")
+    missing = sorted(set(masters) - set(leakage))
+    if missing:
+        raise ValueError(f"no cell_leakage_power for {', '.join(missing)} in {path}")
+    return {cell: value * unit for cell, value in leakage.items()}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--liberty", required=True, help="Liberty of the corner that leakage is given at")
+    options = parser.parse_args()
+
+    spares = {}
+    cells = {}
+    in_components = False
+    with open(options.def_file) as stream:
+        for line in stream:
+            if line.startswith("COMPONENTS"):
+                in_components = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif in_components:
+                match = re.match(r"\s*- (\S+) (\S+)", line)
+                if match:
+                    name, master = match.groups()
+                    cells[name] = master
+                    if re.fullmatch(r"spare_\d{3}_\w+", name):
+                        spares[name] = master
+    if not spares:
+        print("FAIL: the layout holds no spare cells")
+        return 1
+
+    sizes = read_sizes(options.lef)
+    masters = Counter(spares.values())
+    leakage = read_leakage(options.liberty, masters)
+    groups = sorted({name[:9] for name in spares})
+    counted = [name for name, master in cells.items()
+               if master in sizes and not re.match(r"sky130_fd_sc_hd__(fill|decap|tapvpwrvgnd)", master)
+               and master.startswith("sky130_fd_sc_hd__")]
+    total_area = sum(sizes[cells[name]] for name in counted)
+    spare_area = sum(sizes[master] for master in spares.values())
+
+    print(f"groups {len(groups)}")
+    print(f"cells {len(spares)}")
+    print(f"area_um2 {spare_area:.1f}")
+    print(f"area_share_percent {100 * spare_area / total_area:.2f} (of {total_area:.1f} um2 of standard cells, fill and taps left out)")
+    print(f"standard_cells {len(counted)}")
+    print(f"leakage_nw {sum(leakage[master] for master in spares.values()):.2f}")
+    for master, count in sorted(masters.items()):
+        print(f"  {master} {count} cells, {sizes[master]:.2f} um2 and {leakage[master] * 1e3:.2f} pW each")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
