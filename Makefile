@@ -154,9 +154,13 @@ picture_def_routed := $(FINAL_DEF)
 
 picture_def_spares := $(FINAL_DEF)
 picture_env_spares := PICTURE_HIDE_ROUTING=1 PICTURE_INSTANCES='spare_*'
+picture_def_routed_reva1 := $(BUILD)/reva1/eco/results/6_final.def
+picture_env_routed_reva1 = PICTURE_HIDE_ROUTING=1 \
+  PICTURE_NETS="$$(sed -n '/^Nets rerouted/,/^[A-Z]/p' $(BUILD)/reva1/eco/reports/eco.txt | sed -n 's/^  //p' | tr '\n' ' ')"
 doc/images/placed.png: $(RESULTS)/3_place.odb flow/picture.tcl
 doc/images/routed.png: $(FINAL_DEF) flow/picture.tcl
 doc/images/spares.png: $(FINAL_DEF) flow/picture.tcl
+doc/images/routed_reva1.png: $(BUILD)/reva1/eco/results/6_final.def flow/picture.tcl
 doc/images/%.png:
 	mkdir -p $(@D)
 	rm -f $@
@@ -165,6 +169,9 @@ doc/images/%.png:
 
 .PHONY: picture
 picture: doc/images/placed.png doc/images/routed.png doc/images/spares.png
+
+.PHONY: reva1-picture
+reva1-picture: doc/images/routed_reva1.png
 
 # Revision B groundwork: the m_def flops, the port slack that revision A
 # leaves, and the free rows of the east strip, on the routed design
@@ -251,17 +258,31 @@ endef
 ci:
 	$(call run_steps,$(CI_STEPS))
 
-# Sign-off of both revisions from a clean checkout
+# Sign-off of every revision from a clean checkout
 # Revision A is rebuilt to GDS and signed off, then the project's own checks
-# of its routed design run; revision B is made by its ECO on revision A's
-# routed database and goes the same way; the hand-off views of both come
-# last. Each step runs even when an earlier one failed.
-SIGNOFF_STEPS := signoff-full worst-paths check-final check-floorplan check-floorplan-fails \
-  apb-cross apb-cross-fails revb-signoff revb-check handoff handoff-check handoff-check-fails
+# of its routed design run; revisions B and A1 are made by their ECOs on
+# revision A's routed database and go the same way; the hand-off views of
+# all three come last. Each step runs even when an earlier one failed.
+SIGNOFF_STEPS := layouts signoff-runs worst-paths check-final check-floorplan check-floorplan-fails \
+  spare-report apb-cross apb-cross-fails reva1-counters reva1-counters-fails revb-check reva1-eco-fails \
+  handoff handoff-check handoff-check-fails
 
-.PHONY: signoff
+.PHONY: signoff layouts signoff-runs
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
+
+# The three layouts are built one after the other, and their sign-off runs
+# then go side by side, five threads each.
+layouts:
+	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory revb
+	$(MAKE) --no-print-directory reva1
+
+SIGNOFF_RUN_CORES := 5
+
+signoff-runs:
+	$(MAKE) --no-print-directory -k -j 3 signoff-full revb-signoff reva1-signoff \
+	  NUM_CORES=$(SIGNOFF_RUN_CORES) REVA1_SIGNOFF_CORES=$(SIGNOFF_RUN_CORES)
 
 # Scan shift, four-state reset and APB crossing simulations
 include tools/xsim.mk

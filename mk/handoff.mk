@@ -1,9 +1,9 @@
-# Hand-off views of both revisions
+# Hand-off views of every revision
 # Every corner comes from a session of its own, so no corner's delays leak
 # into another's view. The SRAMs have typical views only, so their part of
 # the slow and fast timing is an estimate, scaled by the corner's derates.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_REVS := revA revB
+HANDOFF_REVS := revA revB revA1
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES := func shift
 VIEW_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
@@ -28,13 +28,18 @@ VIEW_EXTRACT_EXE ?= $(PICTURE_EXE)
 REVB_RESULTS ?= $(BUILD)/revb/results
 HANDOFF_RESULTS_revA ?= $(RESULTS)
 HANDOFF_RESULTS_revB ?= $(REVB_RESULTS)
+HANDOFF_RESULTS_revA1 ?= $(BUILD)/reva1/eco/results
 HANDOFF_SDC_revA ?= constraints
 HANDOFF_SDC_revB ?= constraints/revb
+HANDOFF_SDC_revA1 ?= constraints
 HANDOFF_SIGNOFF_revA ?= $(BUILD)/signoff/biarritz_swi
 HANDOFF_SIGNOFF_revB ?= $(BUILD)/revb/signoff
+HANDOFF_SIGNOFF_revA1 ?= $(BUILD)/reva1/signoff
 HANDOFF_ECO_revB := eco/revb.tcl
+HANDOFF_ECO_revA1 := eco/reva1.tcl
 handoff_title_revA := revision A
 handoff_title_revB := revision B
+handoff_title_revA1 := revision A1
 
 # Names that the Makefile's checks of revision A use
 VIEWS := $(HANDOFF)/revA

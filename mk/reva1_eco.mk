@@ -1,0 +1,125 @@
+# Revision A1: the counter change made from spare cells on revision A's
+# routed database, and its sign-off
+
+# Folders
+# REVA1_FROM holds revision A's routed layout with its spare cells. The ECO
+# works on a copy in $(REVA1_START), which is renewed when the content of
+# the layout changes, so that a run keeps its start while revision A is
+# being rebuilt. Sign-off compares the result with that copy.
+REVA1_ECO := $(REVA1)/eco
+REVA1_START := $(REVA1_ECO)/start
+REVA1_ECO_RESULTS := $(REVA1_ECO)/results
+REVA1_ECO_REPORTS := $(REVA1_ECO)/reports
+REVA1_ECO_STAMPS := $(REVA1_ECO)/stamps
+REVA1_FROM ?= $(RESULTS)
+REVA1_THREADS := 4
+REVA1_SIGNOFF_CORES ?= $(NUM_CORES)
+
+# Settings
+# The cone script holds scan_en low, as sign-off's equivalence check does,
+# and tries the spares within REVA1_RADIUS um of each register. The held
+# layers are revision A's from via3 up; new wires keep to the layers below
+# them.
+REVA1_SLOW_LIBS = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(filter %.lib,$(KIT_FILES))
+REVA1_FAST_LIBS = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(filter %.lib,$(KIT_FILES))
+REVA1_HELD_LAYERS := via3 met4 via4 met5
+REVA1_RADIUS := 160
+REVA1_CONE_ARGS := --hold scan_en=0 --prefix reva1 --radius $(REVA1_RADIUS) --held-layers "$(REVA1_HELD_LAYERS)" \
+  --width 2048 --seed 1
+REVA1_SETTINGS := REVA1_SLOW_LIBS="$(REVA1_SLOW_LIBS)" REVA1_FAST_LIBS="$(REVA1_FAST_LIBS)" \
+  REVA1_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl REVA1_ROUTE_HOOKS=tools/eco_route.tcl \
+  REVA1_RULES_SLOW=$(RC_RULES).max.calibre REVA1_RULES_FAST=$(RC_RULES).min.calibre \
+  REVA1_SDC=constraints/func.sdc REVA1_HELD_LAYERS="$(REVA1_HELD_LAYERS)" REVA1_ECO_LAYERS=met1-met3 \
+  REVA1_CUT_WINDOW=0.35 REVA1_ACCESS_MARGIN=0.5 REVA1_ACCESS_LAYERS="li1 mcon met1" \
+  REVA1_ANTENNA_ROUNDS=3 REVA1_DIODE_REACH=50
+
+# Start
+$(REVA1_START)/6_final.odb $(REVA1_START)/6_final.def $(REVA1_START)/6_final.v &: FORCE | $(REVA1_FROM)/6_final.def $(BUILD)
+	@mkdir -p $(REVA1_START)
+	@for file in 6_final.odb 6_final.def 6_final.v; do \
+	  if ! cmp -s $(REVA1_FROM)/$$file $(REVA1_START)/$$file; then \
+	    cp $(REVA1_FROM)/$$file $(REVA1_START)/$$file.new && mv $(REVA1_START)/$$file.new $(REVA1_START)/$$file; \
+	    echo "revision A1: start $$file copied from $(REVA1_FROM)"; \
+	  fi; \
+	done
+	@grep -q '^ *- spare_[0-9][0-9][0-9]_tie ' $(REVA1_START)/6_final.def \
+	  || { echo "revision A1: $(REVA1_FROM)/6_final.def has no spare cells"; exit 1; }
+
+# The ECO runs again when the content of its inputs changes
+REVA1_SDC_FILES = $(wildcard constraints/*.sdc) $(SIGNOFF_HOME)/sdc.tcl
+REVA1_ECO_INPUTS = $(REVA1_START)/6_final.odb $(REVA1_START)/6_final.def $(REVA1_SYNTH_NETLIST) \
+  scripts/eco_cone.py eco/reva1.tcl tools/eco_route.tcl $(REVA1_SDC_FILES) $(KIT_FILES)
+
+$(REVA1_ECO_STAMPS)/eco.sha: FORCE | $(REVA1_START)/6_final.def $(REVA1_SYNTH_NETLIST) $(KIT_FILES) $(BUILD)
+	@mkdir -p $(@D)
+	@{ sha256sum $(REVA1_ECO_INPUTS); echo '$(REVA1_SETTINGS) $(REVA1_CONE_ARGS) $(OPENROAD_EXE)' | sha256sum; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "revision A1 ECO: inputs changed"; fi
+
+# Cone and plan, then the ECO on a copy of the start
+$(REVA1_ECO_RESULTS)/6_final.odb $(REVA1_ECO_RESULTS)/6_final.def $(REVA1_ECO_RESULTS)/6_final.v &: $(REVA1_ECO_STAMPS)/eco.sha
+	rm -rf $(REVA1_ECO_RESULTS) $(REVA1_ECO_REPORTS) $(REVA1_ECO)/flow
+	mkdir -p $(REVA1_ECO_RESULTS) $(REVA1_ECO_REPORTS)
+	python3 scripts/eco_cone.py --def $(REVA1_START)/6_final.def --netlist $(REVA1_SYNTH_NETLIST) \
+	  $(addprefix --liberty ,$(REVA1_SLOW_LIBS)) $(REVA1_CONE_ARGS) \
+	  --report $(REVA1_ECO_REPORTS)/cone.txt --plan $(REVA1_ECO_REPORTS)/plan.txt > $(REVA1_ECO)/cone.log 2>&1 \
+	  || { grep -h 'ERROR\|Error' $(REVA1_ECO)/cone.log; tail -3 $(REVA1_ECO)/cone.log; exit 1; }
+	grep -h '^Registers:\|^Spares:\|^Check:\|^WARNING' $(REVA1_ECO_REPORTS)/cone.txt
+	$(REVA1_SETTINGS) REVA1_HOLD=1 REVA1_START=$(REVA1_START)/6_final.odb REVA1_PLAN=$(REVA1_ECO_REPORTS)/plan.txt \
+	  REVA1_RESULTS=$(REVA1_ECO_RESULTS) REVA1_REPORTS=$(REVA1_ECO_REPORTS) \
+	  $(OPENROAD_EXE) -threads $(REVA1_THREADS) -exit eco/reva1.tcl > $(REVA1_ECO)/eco.log 2>&1 \
+	  || { grep -h 'ERROR\|rror:' $(REVA1_ECO)/eco.log; rm -f $(REVA1_ECO_RESULTS)/*; exit 1; }
+	grep -h 'FLW-120[256]\|FLW-1214' $(REVA1_ECO)/eco.log
+
+# GDS
+# The stock flow's merge, in a flow variant of its own, reads the DEF from
+# its results folder, to which the layer file's LEF paths count. Pin shapes
+# are then copied onto drawn metal as in revision A.
+REVA1_FLOW := $(REVA1_ECO)/flow
+REVA1_GDS_DIR := $(REVA1_FLOW)/results/sky130hd/biarritz_swi/reva1
+REVA1_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(REVA1_FLOW) FLOW_VARIANT=reva1 \
+  NUM_CORES=$(REVA1_THREADS) OPENROAD_EXE=$(OPENROAD_EXE) OPENSTA_EXE=$(OPENSTA_EXE)
+
+$(REVA1_ECO_RESULTS)/6_final.gds: $(REVA1_ECO_RESULTS)/6_final.def scripts/gds_pin_shapes.py
+	rm -rf $(REVA1_FLOW) $@
+	mkdir -p $(REVA1_GDS_DIR) $(REVA1_FLOW)/logs/sky130hd/biarritz_swi/reva1 $(REVA1_ECO_REPORTS)
+	cp $(REVA1_ECO_RESULTS)/6_final.def $(REVA1_GDS_DIR)/6_final.def
+	$(REVA1_ORFS) do-gds > $(REVA1_ECO)/gds.log 2>&1 || { tail -20 $(REVA1_ECO)/gds.log; exit 1; }
+	klayout -b -r scripts/gds_pin_shapes.py -rd gds=$(REVA1_GDS_DIR)/6_final.gds \
+	  -rd output=$(REVA1_GDS_DIR)/6_final_pins.gds > $(REVA1_ECO_REPORTS)/gds_pins.txt
+	mv $(REVA1_GDS_DIR)/6_final_pins.gds $@
+	rm -f $(REVA1_GDS_DIR)/6_final.gds $(REVA1_GDS_DIR)/6_1_merged.gds
+
+.PHONY: reva1 reva1-signoff reva1-eco-fails
+reva1: $(REVA1_ECO_RESULTS)/6_final.gds
+	@sed -n '/^Spare cells used/,/^Nets made/p' $(REVA1_ECO_REPORTS)/eco.txt | sed '$$d'
+	@grep -h '^Nets rerouted:\|^Nets with other\|^Cells added\|^Slew and load\|^Router markers\|^Wiring' \
+	  $(REVA1_ECO_REPORTS)/eco.txt
+	@sed -n '/^Timing/,$$p' $(REVA1_ECO_REPORTS)/eco.txt
+
+# Whole sign-off of revision A1, against the copy that the ECO started from
+reva1-signoff: reva1 $(REVA1_RTL_FILES) $(REVA1_SYNTH_NETLIST)
+	signoff run signoff/biarritz_swi_reva1.toml -j $(REVA1_SIGNOFF_CORES) -D reva=$(REVA1_START) --out $(REVA1)/signoff
+
+# The ECO's own checks must fail on what it must not do: the cone script on
+# the netlist of revision A's layout itself, where no register changes, and
+# the ECO routed without holding the other nets and the cuts
+REVA1_FAILS := $(REVA1)/eco-fails
+
+reva1-eco-fails: $(REVA1_ECO_RESULTS)/6_final.def
+	rm -rf $(REVA1_FAILS)
+	mkdir -p $(REVA1_FAILS)
+	if python3 scripts/eco_cone.py --def $(REVA1_START)/6_final.def --netlist $(REVA1_START)/6_final.v \
+	    $(addprefix --liberty ,$(REVA1_SLOW_LIBS)) $(REVA1_CONE_ARGS) \
+	    --report $(REVA1_FAILS)/cone.txt --plan $(REVA1_FAILS)/plan.txt > $(REVA1_FAILS)/cone.log 2>&1; then \
+	  tail -5 $(REVA1_FAILS)/cone.log; echo "The cone script found a change in the netlist of revision A's layout."; exit 1; \
+	fi
+	grep '^ERROR no register has a new next state' $(REVA1_FAILS)/cone.txt
+	if $(REVA1_SETTINGS) REVA1_HOLD=0 REVA1_START=$(REVA1_START)/6_final.odb REVA1_PLAN=$(REVA1_ECO_REPORTS)/plan.txt \
+	    REVA1_RESULTS=$(REVA1_FAILS)/results REVA1_REPORTS=$(REVA1_FAILS)/reports \
+	    $(OPENROAD_EXE) -threads $(REVA1_THREADS) -exit eco/reva1.tcl > $(REVA1_FAILS)/eco.log 2>&1; then \
+	  grep -h 'FLW-120[56]' $(REVA1_FAILS)/eco.log; echo "The ECO passed a route that held nothing."; exit 1; \
+	fi
+	grep -h 'FLW-1208\|FLW-1209' $(REVA1_FAILS)/eco.log
+	rm -rf $(REVA1_FAILS)/results
+	@echo "The cone script failed on revision A's own netlist and the ECO on an unheld route, as they must."
