@@ -247,6 +247,21 @@ scan_in[0..6] to scan_out[0..6] on pix_clk, five of 1,235 flops and two of
 shifting. Capture has no SDC of its own. Every chain was flushed in simulation on
 the final netlist of each revision (run release-1.1).
 
+Spare cells
+-----------
+
+Revision A carries 75 groups of spare gates for fixes in the metal masks
+alone, 1,125 cells with 7,788.7 um2 (1.60% of the standard-cell area) and
+4.04 nW of leakage at the typical corner (run release-1.2). Each group has
+two NAND2, two NOR2, two inverters, an AND-OR and an OR-AND gate, a 2:1 mux,
+an XOR, a buf_2 and a buf_8, a flop with an asynchronous reset and an
+antenna diode, all with their inputs tied low by the group's own tie cell.
+Every register of the block is within 150 um of a group. The spare cells
+are instances named spare_NNN_KIND in the netlist and the LEF's
+obstructions cover them. They switch nothing, and their flops are tied
+in reset with the clock low, so they are no clock sinks and join no scan
+chain. Revision A1 uses 18 of them.
+
 Estimates
 ---------
 

@@ -16,6 +16,22 @@ biarritz_swi,standard_cell_power_mw,22.9928
 biarritz_swi,synth_cells,27383
 biarritz_swi,timed_endpoints,41059
 biarritz_swi,wire_length_um,2.44583e+06
+biarritz_swi_reva1,bench_input_stall_cycles,0
+biarritz_swi_reva1,bench_row_cycles,280
+biarritz_swi_reva1,bench_row_latency_cycles,196
+biarritz_swi_reva1,cell_area_um2,485877
+biarritz_swi_reva1,core_area_um2,5.54905e+06
+biarritz_swi_reva1,die_area_um2,5.64974e+06
+biarritz_swi_reva1,excepted_endpoints,2702
+biarritz_swi_reva1,exceptions,14
+biarritz_swi_reva1,hold_slack_ns,0.094196
+biarritz_swi_reva1,max_delays_ns,13.333
+biarritz_swi_reva1,period_ns,13.333
+biarritz_swi_reva1,power_mw,94.0904
+biarritz_swi_reva1,setup_slack_ns,0.307676
+biarritz_swi_reva1,synth_cells,27480
+biarritz_swi_reva1,timed_endpoints,41059
+biarritz_swi_reva1,wire_length_um,2.44827e+06
 biarritz_swi_revb,bench_input_stall_cycles,0
 biarritz_swi_revb,bench_row_cycles,280
 biarritz_swi_revb,bench_row_latency_cycles,196
