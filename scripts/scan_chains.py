@@ -10,6 +10,7 @@ CHAIN_CLOCKS = ["pix_clk"] * 7 + ["pclk"]
 FLOP_CELL = re.compile(r"^sky130_fd_sc_hd__\w*df\w*_\d+$")
 BUFFER_CELL = re.compile(r"^sky130_fd_sc_hd__(clk)?(buf|bufbuf|dlygate\w*|clkdlybuf\w*|dlymetal\w*)_\d+$")
 INVERTER_CELL = re.compile(r"^sky130_fd_sc_hd__(clk)?(inv|bufinv|invlp)_\d+$")
+TIE_CELL = re.compile(r"^sky130_fd_sc_hd__conb_\d+$")
 # Cells that a chain may pass between two flops: hold buffers, and the
 # inverter pairs that timing repair makes of a flop's output
 PASS_THROUGH = {"buffer": "X", "inverter": "Y"}
@@ -70,8 +71,15 @@ class Netlist:
             raise Failure(f"{path}: no cell instances found")
         self.assigns = {net_name(left): net_name(right) for left, right in ASSIGN.findall(self.text)}
 
+    def tie_nets(self):
+        return {pins[pin][0] for cell, name, pins in self.instances if TIE_CELL.match(cell)
+                for pin in ("HI", "LO") if pin in pins}
+
     def flops(self):
-        return [name for cell, name, pins in self.instances if FLOP_CELL.match(cell)]
+        """Flops that shift; spare flops, whose clock is tied to a constant, are left out."""
+        ties = self.tie_nets()
+        return [name for cell, name, pins in self.instances
+                if FLOP_CELL.match(cell) and pins.get("CLK", ("",))[0] not in ties]
 
     def loads(self):
         """Scan data inputs, buffer inputs and assigned ports by net."""
