@@ -10,18 +10,19 @@ supply straps, which continue the top's. This note gives the chip team what
 it needs to place, power, time and test the block. Ports and registers are
 described in the Biarritz-SWI interface document.
 
-Figures name the run that made them. They come from run release-1.1, one
+Figures name the run that made them. They come from run release-1.2, one
 ``make signoff`` from a clean checkout, which signed off revision B, passed
 every check of revision A but two missed targets of cell count and cell
-area (listed as open), built the views of both revisions and timed them
-again outside the sign-off command.
+area, and every check of revision A1 but slew at the slow corner on 19
+pins (both listed as open), built the views of all three revisions and
+timed them again outside the sign-off command.
 
 Hand-off views
 --------------
 
-``make handoff`` writes one folder for each revision, build/handoff/revA and
-build/handoff/revB. Every file is made from that revision's routed layout,
-and every corner in a session of its own.
+``make handoff`` writes one folder for each revision, build/handoff/revA,
+build/handoff/revB and build/handoff/revA1. Every file is made from that
+revision's routed layout, and every corner in a session of its own.
 
 ==================================  ==============================================================
 File                                Content
@@ -36,6 +37,7 @@ biarritz_swi_CORNER.lib             Timing model at CORNER, functional mode
 biarritz_swi_MODE_CORNER.sdc        Constraints of MODE (func or shift) at CORNER
 biarritz_swi_pins.txt               Pin order, edge, layer and position of every signal pin
 revb.tcl                            Revision B only: the ECO script that made it from revision A
+reva1.tcl                           Revision A1 only: the ECO script that made it from revision A
 ==================================  ==============================================================
 
 ============  ==========  ====================  ===================
@@ -73,22 +75,22 @@ Liberty of the two SRAMs and the SDC, as in this example at the slow corner:
 
 Sign-off also counts recovery, removal and clock-gating checks, so the two
 variables must be set to reproduce its figures. Such a session reproduced
-every sign-off slack of both revisions within 0.21 ps, in both modes at all
-three corners, at every port path as well (run release-1.1; ``make
-handoff-check`` repeats it). The table gives revision A's figures; revision
-B's differ only at its ports (stream budgets of 7.0 and 6.9 ns), with a
-worst setup slack of 0.110 ns at ss and 2.917 ns at tt, both at
-m_def_tready, and hold of 0.088 ns at ff.
+every sign-off slack of the three revisions within 0.47 ps, in both modes
+at all three corners, at every port path as well (run release-1.2; ``make
+handoff-check`` repeats it). The table gives revision A's figures, which revision
+A1 repeats; revision B's differ only at its ports (stream budgets of 7.0 and
+6.9 ns), with a worst setup slack of 0.154 ns at ss and 2.948 ns at tt,
+both at m_def_tready, and hold of 0.094 ns at ff.
 
 ======  =============  ===================  =====================
 Mode    Corner         Worst setup slack    Worst hold slack
 ======  =============  ===================  =====================
-func    ss_100C_1v60   0.330 ns             0.332 ns
-func    tt_025C_1v80   3.962 ns             0.203 ns
-func    ff_n40C_1v95   4.619 ns             0.088 ns
-shift   ss_100C_1v60   8.168 ns             0.353 ns
-shift   tt_025C_1v80   10.623 ns            0.203 ns
-shift   ff_n40C_1v95   11.625 ns            0.088 ns
+func    ss_100C_1v60   0.308 ns             0.305 ns
+func    tt_025C_1v80   4.140 ns             0.201 ns
+func    ff_n40C_1v95   4.729 ns             0.094 ns
+shift   ss_100C_1v60   8.361 ns             0.305 ns
+shift   tt_025C_1v80   10.724 ns            0.201 ns
+shift   ff_n40C_1v95   11.685 ns            0.094 ns
 ======  =============  ===================  =====================
 
 The timing models are written from the functional SDC without its driving
@@ -128,9 +130,9 @@ valid 5.0 ns before the next one (7.0 and 6.9 ns in revision B). APB has
 9.0 ns each way against pclk. In the SDC each budget is resolved on the
 routed layout at the register whose clock arrives nearest the mean, late
 arrival for -max and early for -min. At the slow corner, for example, an
-s_pix input of revision A gets 5.3 + 3.385 = 8.685 ns of -max input delay
-and an m_row output 5.0 - 3.385 = 1.615 ns of -max output delay (run
-release-1.1).
+s_pix input of revision A gets 5.3 + 3.243 = 8.543 ns of -max input delay
+and an m_row output 5.0 - 3.243 = 1.757 ns of -max output delay (run
+release-1.2).
 
 Pin order
 ---------
@@ -138,7 +140,7 @@ Pin order
 East-edge pins are on met3 at a 10 um pitch, north-edge pins on met2 at
 about 10 um. biarritz_swi_pins.txt of each revision lists every pin with its
 position, from north to south on the east edge and from west to east on the
-north edge. In revision A (run release-1.1, pins unchanged since release 1.0):
+north edge. In revision A (run release-1.2, pins unchanged since release 1.0):
 
 =====================================================  ============  ====================
 East edge, north to south                              Pins          Centres (y, um)
@@ -156,10 +158,10 @@ m_row_tdata[31] down to m_row_tdata[0]
 Revision B keeps every pin of revision A except the m_def group, which moves
 to the south end of the east edge: m_def_tdata[0] at y = 380.00 um down to
 m_def_tdata[31], then m_def_tlast, m_def_tready and m_def_tvalid at 40.00 um
-from the south-east corner, at the same pitch and layer (run release-1.1,
-which also checks them with ``make revb-pins``). The north edge holds 104 pins in both
-revisions: pclk, presetn, pix_rst_n, APB, scan_en, test_mode, scan_in and
-scan_out.
+from the south-east corner, at the same pitch and layer (run release-1.2,
+which also checks them with ``make revb-pins``). Revision A1 keeps revision
+A's pins. The north edge holds 104 pins in every revision: pclk, presetn,
+pix_rst_n, APB, scan_en, test_mode, scan_in and scan_out.
 
 Clocks
 ------
@@ -173,17 +175,16 @@ the block's pix_clk pin as a sink whose registers clock this late:
 Corner         Arrival at the mean     Earliest pin    Latest pin
                register, early/late
 =============  ======================  ==============  ==============
-ss_100C_1v60   3.063 / 3.385 ns        3.043 ns        3.419 ns
-tt_025C_1v80   1.714 / 1.895 ns
-ff_n40C_1v95   1.136 / 1.256 ns
+ss_100C_1v60   2.934 / 3.243 ns        2.925 ns        3.279 ns
+tt_025C_1v80   1.643 / 1.816 ns
+ff_n40C_1v95   1.094 / 1.209 ns
 =============  ======================  ==============  ==============
 
 The table gives revision A. At the slow corner its insertion delay is
-3.419 ns and its skew 0.376 ns over all 8,665 pins, against the
-specification's 3.5 and 0.7 ns; revision B, whose clock network is
-unchanged, gives 3.423 ns and 0.376 ns, and its arrivals at the mean
-register are at most 6 ps later. These come from the project's clock check
-on the hand-off parasitics (run release-1.1). The arrivals at the mean
+3.279 ns and its skew 0.353 ns over all 8,665 pins, against the
+specification's 3.5 and 0.7 ns. The clock networks of revisions B and A1
+are revision A's. These come from the project's clock check on the
+hand-off parasitics (run release-1.2). The arrivals at the mean
 register come from the same sessions that resolve the port delays. pclk
 reaches its registers 0.88 ns after its pin on average at the slow corner
 (sign-off's mean clock arrival). Behind the trunk, 119 clock gates and 154
@@ -204,9 +205,9 @@ of 1.6 um every 30 um carry it down to the met1 rails, and the met5 straps drop
 onto the SRAMs' vccd1 and vssd1 pins on met4 where they cross them.
 
 The specification allows the block 3% of the 1.8 V supply, 54 mV, of static
-drop per rail. Fed at the strap ends, run release-1.1 measured 3.78 mV on
-VPWR (0.21%), worst at u_line_buf_0, and 3.13 mV on VGND (0.17%), worst at
-u_row_buf_0, at the typical corner. The block thus uses about 7% of its
+drop per rail. Fed at the strap ends, run release-1.2 measured 3.78 mV on
+VPWR (0.21%) and 3.11 mV on VGND (0.17%), both worst at u_line_buf_0, at
+the typical corner. The block thus uses about 7% of its
 allowance, and the rest is
 left to the top's grid up to the strap ends.
 
@@ -214,8 +215,8 @@ Power
 -----
 
 On the workload of the testbench (one row every 280 cycles at 75 MHz) the
-block draws 94.0 mW at the typical corner, about 52 mA at 1.8 V, of which
-22.9 mW in standard cells (run release-1.1; 104.9 mW before the clock gates
+block draws 94.1 mW at the typical corner, about 52 mA at 1.8 V, of which
+23.0 mW in standard cells (run release-1.2; 104.9 mW before the clock gates
 of release 1.1). The nine SRAMs are counted at 4 mW for each 256x32 macro
 and 5 mW for each 512x32 macro, 40 mW in all. The block has 119 clock gates,
 whose enables are idle for most of a line period; the specification lists
@@ -242,10 +243,11 @@ Capture                1            0           Functional paths, synchronizers 
 Scan uses mux-D scan flops in eight chains. Chains 0 to 6 run from
 scan_in[0..6] to scan_out[0..6] on pix_clk, five of 1,235 flops and two of
 1,236. Chain 7 runs from scan_in[7] to scan_out[7] on pclk with 137 flops
-(run release-1.1). Chains never mix clocks. Shift is timed at 40 ns
+(run release-1.2). Chains never mix clocks. Shift is timed at 40 ns
 (25 MHz) on both clocks, and the reset pins must be held inactive while
 shifting. Capture has no SDC of its own. Every chain was flushed in simulation on
-the final netlist of each revision (run release-1.1).
+the final netlists of revisions A and B (run release-1.2). Revision A1 has
+revision A's chains, and its netlist was not shifted in simulation.
 
 Spare cells
 -----------
@@ -261,6 +263,29 @@ are instances named spare_NNN_KIND in the netlist and the LEF's
 obstructions cover them. They switch nothing, and their flops are tied
 in reset with the clock low, so they are no clock sinks and join no scan
 chain. Revision A1 uses 18 of them.
+
+Revision A1
+-----------
+
+Revision A1 differs from revision A at the register file only. A write to
+an RC counter (ROWS_DROPPED up to FRAMES) that meets an increment of the
+same counter in the same pix_clk cycle leaves the counter at the increment,
+1, or 2 for ROWS_MALFORMED and WALLS_LOST, where revision A leaves zero. A
+write alone still clears the counter, and firmware that reads a counter and
+then clears it loses no event in revision A1. Ports, pins, timing views'
+arcs, clocks, scan chains and power are revision A's.
+
+The change is made in metal alone from revision A's spare cells. Its masks
+are revision A's except mcon, met1, via, met2, via2 and met3; via3, met4,
+via4 and met5, which carry the grid and the straps shared with the top, are
+unchanged, and so are every cell and its place. The hand-off folder
+build/handoff/revA1 has the same files as revision A's, and reva1.tcl, the
+script that made it. Revision A1 misses the 0.5 ns slew limit at the slow
+corner on 19 pins near the register file (worst 0.897 ns), which stands
+open; timing, equivalence, DRC and LVS pass.
+
+Revision B keeps revision A's behaviour in this release: a clear that
+meets an increment leaves zero.
 
 Estimates
 ---------

@@ -131,7 +131,9 @@ Address       Name               Access  Reset         Fields
 ============  =================  ======  ============  ==========================================================
 
 RC registers are read-only, and any write to one clears it (the write data
-is ignored and PSLVERR stays low). A write of VIEWv_INIT also arms the load
+is ignored and PSLVERR stays low). In revision A1 a write that meets an
+increment of the same counter leaves the increment instead (see Where
+requests meet). A write of VIEWv_INIT also arms the load
 of view v's tracker state at the next good row end. STITCH_STATE's reset value
 is zero; the first row stitched after a reset or frame end loads
 STITCH_DEFAULT as it stands then.

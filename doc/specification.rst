@@ -916,9 +916,10 @@ its family, with aims below sign-off's limits: 0.19 ns at register clock pins
 (150 ps at the typical corner is the limit) and 0.38 ns at the inputs of tree
 cells (0.5 ns). The tree builder aims at 0.18 ns at register clock pins.
 
-Measured on the routed design of run release-1.1 by the project's clock
+Measured on the routed design of run release-1.2 by the project's clock
 check at the slow corner, over 8,647 register and 18 macro clock pins:
-insertion delay 3.419 ns and skew 0.376 ns.
+insertion delay 3.279 ns and skew 0.353 ns (3.419 ns and 0.376 ns in release
+1.1).
 
 Sign-off level
 ~~~~~~~~~~~~~~
@@ -1036,10 +1037,10 @@ designed rather than left to the tree builder.
 
 IR drop. 3% of the 1.8 V typical supply is 54 mV per rail. 40 mW of macros and
 an estimated 30 mW of logic draw about 40 mA, shared by about 49 met5 strap
-pairs fed at both ends. Run release-1.1 measured 94.0 mW on the workload at
-the typical corner, 22.9 mW of it in standard cells and the macros at the
+pairs fed at both ends. Run release-1.2 measured 94.1 mW on the workload at
+the typical corner, 23.0 mW of it in standard cells and the macros at the
 powers above, about 52 mA, and a static drop of 3.78 mV (0.21%) on VPWR and
-3.13 mV (0.17%) on VGND. Both figures are estimates, since the macros' share
+3.11 mV (0.17%) on VGND. Both figures are estimates, since the macros' share
 rests on the powers above rather than on a model of the SRAMs. Release 1.0,
 before the clock gates, measured 104.9 mW with 33.8 mW in standard cells.
 
@@ -1110,3 +1111,42 @@ The ECO script is expected to work in this order on the routed database:
 What revision A does not yet show is the wire delay of the rerouted nets:
 the slack figures above are before the longer route and are the margin that
 it may use.
+
+Revision A1
+-----------
+
+Revision A1 keeps an RC counter's increment when a clearing write meets it:
+the counter then reads the increment, 1, or 2 for ROWS_MALFORMED and
+WALLS_LOST, where revision A reads zero. A clear alone still leaves zero, and
+saturation and wrapping are unchanged. The RTL change is eco/reva1_rtl.patch,
+which make applies to a copy of the frozen RTL. Revision B keeps revision
+A's behaviour.
+
+Revision A1 is a metal-only change of revision A. Its script works on the
+routed database and builds the new logic from spare cells alone:
+
+1. Synthesize the patched copy with revision A's script and settings.
+2. Find the registers whose next state differs between the routed layout and
+   the new netlist, and walk each new cone back to nets that the layout
+   already has, by name or by value.
+3. Map the new logic onto the nearest unused spares within 150 um of the
+   register, and search for a state in which the patch and the new cone
+   differ before accepting it.
+4. Take the spares' inputs off their tie nets, connect them, and route only
+   the changed nets on met1 to met3, with every other net held and no new cut
+   on via3 or via4.
+5. Check against the start that no cell changed and that via3, met4, via4
+   and met5 are as they were, then write the GDS.
+
+The base layers define the change: a fix that needs a new cell is not
+revision A1. The masks from via3 up are held because met5 carries the straps
+that the top shares and met4 the grid. So revision A1 changes only the
+masks of mcon, met1, via, met2, via2 and met3. Its sign-off holds this in a
+frozen table against revision A's final layout.
+
+Run release-1.2 made the change from 18 spares of four groups near the
+register file (four mux2, four a21oi, six inverters and four nand2) and
+routed 58 nets. The old next state of a counter bit comes from a small cell
+beside its register, and carrying it to a spare 60 to 116 um away on met1 to
+met3 breaks the 0.5 ns slew limit at the slow corner on 19 pins. That miss is
+open (run record reva1-1).

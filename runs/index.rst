@@ -188,3 +188,33 @@ means the stage did not produce that figure.
      - 0
      - 477,604 um2 cells (A)
      - release-1.1
+   * - spare cells in revision A, revision B made again
+     - 25faca8
+     - routed, filled, GDS
+     - +0.308
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 485,877 um2 cells (A), 1.60% spare
+     - spares-1
+   * - revision A1, metal-only ECO from spare cells
+     - 627f56f
+     - routed, filled, GDS
+     - +0.308
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 0 cells changed; 19 slew misses at ss
+     - reva1-1
+   * - release 1.2, make signoff from a clean checkout, three revisions
+     - b17c091
+     - routed, filled, GDS, views
+     - +0.308
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 485,877 um2 cells (A); A1 slew open
+     - release-1.2

@@ -61,6 +61,10 @@ What failed on the way
 * Revision B's placement check found a slew buffer, placed by the repair
   after detailed routing, abutting a group's tie cell (npc.2). The hook of
   that stage legalized without the tie cells' padding; it now sets it.
+* Groups within 50 um and 40 um of the register file's registers were tried
+  for revision A1's slew (run record reva1-1). The first raised pix_clk's
+  insertion delay to 3.546 ns, over its 3.5 ns limit, and the second took
+  2.10% of the cell area and left setup at +0.261 ns, so neither was kept.
 * The first whole sign-off run of the new layout ran out of disk space in
   its mutants, gatesim and lvs checks. Those three were run again on their
   own and passed; the release run repeats everything.
