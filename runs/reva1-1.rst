@@ -116,10 +116,50 @@ within 40 um, others 110,    6 pins           0.529 ns       spares 2.10% of the
 
 None closed it within revision A's own limits, so the release keeps the
 first layout, and the miss stands on signoff/pending: revision A1 ends in
-SIGNOFF OPEN with its electrical check open. What would close it is a
-patch that puts the new gate ahead of the old final gate of each counter
-bit, so that the long wire is driven by a spare, or groups of buffers beside
-the register file, which the 2% share leaves no room for at this density.
+SIGNOFF OPEN with its electrical check open.
+
+A fourth attempt (run reva1-forms, on the layout of release 1.2) left the
+layout alone and changed the patch forms instead, in a working copy of
+scripts/eco_cone.py that was not committed. Besides the forms above, it
+tried:
+
+* keeping the old final gate on D and feeding one or two of its input pins
+  (or those of the gate before it, where that gate drives only it) from
+  spares, so that the small cell beside the register drives no long wire;
+* forms found by truth table over up to four existing nets taken from the
+  final gate's inputs and theirs, the register's output and the cone's
+  frontier, a net allowed on more than one pin, as trees of up to four spare
+  gates or a spare mux split on an existing net;
+* the group's buf_2 or buf_8 after a form's last small gate, to drive the
+  long wire.
+
+Its own load estimate (1.0 stands for 0.5 ns at the slow corner) fell
+from 1.92 to 1.12, but the layout did not follow it:
+
+=========================================  ==========  =====================================
+Patch forms                                Estimate    Routed result
+=========================================  ==========  =====================================
+released forms (18 spares, 58 nets)        1.92        19 pins over, worst 0.897 ns
+old final gate rewired, any input          0.98        held layers changed on 4 nets: a net
+                                                       that loses a pin is routed again, and
+                                                       4 of those pins' nets run on met4
+the same, held nets' pins kept             1.59        19 pins over, worst 0.667 ns
+all forms above (26 spares, 76 nets)       1.12        65 pins over, worst 0.650 ns; one
+                                                       neighbour's met4 jog removed (net18536)
+=========================================  ==========  =====================================
+
+In the last, the misses moved onto the nets that the new forms take their
+operands from: the counter registers' own outputs (sdfrtp_1, now over 0.5 ns
+at 0.508 to 0.536 ns), a buf_4 with 17 loads whose 194 um of wire gained a
+branch, and the nets between spares and the rewired gates. Only four spare
+groups lie within 160 um of the nine registers, each with one mux, one
+buffer of each strength and two inverters, so that every patch needs a
+wire of 60 um or more from the register file's small cells. The estimate,
+fitted on the released misses, undercounts such branches on nets that
+already carry many loads. The committed cone script is therefore
+unchanged, and the miss stays on signoff/pending. What would close it is
+spare groups beside the register file itself, which the three layouts
+above could not fit within revision A's clock and area limits.
 
 Not checked
 -----------
