@@ -88,6 +88,17 @@ check-clock-fails: $(FINAL_DEF) $(VIEWS)/biarritz_swi_ss_100C_1v60.spef
 	grep -h '^FAIL skew' $(FLOW)/check_clock_fails.log
 	@echo "The clock check failed on a skew bound of 0.05 ns, as it must."
 
+# Where pix_clk's insertion delay sits: the latest sinks' paths, cut into
+# trunk, tree, clock gate and gated tree (run record clock-tree-2)
+CLOCK_PATHS_COUNT := 6
+
+.PHONY: clock-paths
+clock-paths: $(FINAL_DEF) $(VIEWS)/biarritz_swi_ss_100C_1v60.spef
+	$(CLOCK_CHECK) CLOCK_PATHS_REPORT=$(FLOW_REPORTS)/clock_paths.txt CLOCK_PATHS_COUNT=$(CLOCK_PATHS_COUNT) \
+	  $(OPENROAD_EXE) -threads $(NUM_CORES) -exit scripts/clock_tree_paths.tcl > $(FLOW)/clock_paths.log 2>&1 \
+	  || { tail -5 $(FLOW)/clock_paths.log; exit 1; }
+	sed -n '1,/^latest $(CLOCK_PATHS_COUNT) sinks/p' $(FLOW_REPORTS)/clock_paths.txt
+
 # Checks of the routed design that the project makes itself: pix_clk's
 # insertion delay and skew, the scan shift simulation and the four-state
 # reset simulation on the final netlist, each with its failing case
@@ -200,8 +211,9 @@ check-floorplan: $(RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def \
 	  --outline $(FLOW_REPORTS)/outline.txt --config flow/config.mk $(addprefix --lef ,$(CHECK_LEFS))
 
-# The check must fail on a wrong outline, and on the placement with its
-# spare groups taken out
+# The check must fail on a wrong outline, on the placement with its spare
+# groups taken out, and on the placement with only its near groups taken
+# out, which breaks the short reach and keeps the long one
 check-floorplan-fails: $(KIT_FILES) $(RESULTS)/3_place.odb
 	mkdir -p $(FLOW)
 	if python3 scripts/check_floorplan.py --def tests/cases/wrong_outline/placed.def \
@@ -220,6 +232,18 @@ check-floorplan-fails: $(KIT_FILES) $(RESULTS)/3_place.odb
 	fi
 	grep 'FAIL spares' $(FLOW)/check_spares_fails.log
 	@echo "The floorplan check failed on the placement without spare cells, as it must."
+	near=$$(awk '$$2 == "near" { printf "%s%s", sep, $$1; sep = "\\|" }' $(FLOW_REPORTS)/spare_cells.txt); \
+	  test -n "$$near"; \
+	  sed "/^COMPONENTS/,/^END COMPONENTS/{/^ *- \($$near\)_/d}" $(RESULTS)/3_place.def > $(FLOW)/placed_without_near.def
+	grep -q '^ *- spare_[0-9]*_xor2 ' $(FLOW)/placed_without_near.def
+	! grep -q "^ *- $$(awk '$$2 == "near" { print $$1; exit }' $(FLOW_REPORTS)/spare_cells.txt)_tie " $(FLOW)/placed_without_near.def
+	if python3 scripts/check_floorplan.py --def $(FLOW)/placed_without_near.def \
+	    --outline $(FLOW_REPORTS)/outline.txt --config flow/config.mk --checks spares \
+	    $(addprefix --lef ,$(CHECK_LEFS)) > $(FLOW)/check_near_fails.log 2>&1; then \
+	  cat $(FLOW)/check_near_fails.log; echo "The floorplan check passed a placement without its near groups."; exit 1; \
+	fi
+	grep -m 3 'register .* (near reach' $(FLOW)/check_near_fails.log
+	@echo "The floorplan check failed on the placement without its near groups, as it must."
 
 # Spare cells of the routed design, leakage at the typical corner
 .PHONY: spare-report
@@ -227,6 +251,29 @@ spare-report: $(FINAL_DEF)
 	python3 scripts/spare_report.py --def $(FINAL_DEF) --liberty $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib \
 	  $(addprefix --lef ,$(CHECK_LEFS)) > $(FLOW_REPORTS)/spare_report.txt || { cat $(FLOW_REPORTS)/spare_report.txt; exit 1; }
 	cat $(FLOW_REPORTS)/spare_report.txt
+
+# Reach of a spare group, from the drive of the small cells beside the
+# registers, on the routed design at the slow corner (specification,
+# section Spare cells)
+SPARE_REACH_MODULES := u_apb u_regs u_sequencer u_tracker u_cluster u_stitch u_compare u_row_out
+SPARE_REACH_MARGIN := 10
+SPARE_REACH_HELD := 75
+SPARE_REACH_SETTINGS = SPARE_REACH_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(filter %.lib,$(KIT_FILES))" \
+  SPARE_REACH_CENSUS=$(FLOW_REPORTS)/spare_reach_census.txt SPARE_REACH_MODULES="$(SPARE_REACH_MODULES)"
+
+.PHONY: spare-reach
+spare-reach: $(FINAL_DEF) $(VIEWS)/biarritz_swi_ss_100C_1v60.spef
+	$(SPARE_REACH_SETTINGS) SPARE_REACH_STEP=census SPARE_REACH_LEFS="$(VIEW_LEFS)" SPARE_REACH_DEF=$(FINAL_DEF) \
+	  SPARE_REACH_SPEF=$(VIEWS)/biarritz_swi_ss_100C_1v60.spef SPARE_REACH_SDC=constraints/func.sdc \
+	  $(OPENROAD_EXE) -threads $(NUM_CORES) -exit scripts/spare_reach.tcl > $(FLOW)/spare_reach_census.log 2>&1 \
+	  || { tail -5 $(FLOW)/spare_reach_census.log; exit 1; }
+	$(SPARE_REACH_SETTINGS) SPARE_REACH_STEP=sweep SPARE_REACH_REPORT=$(FLOW_REPORTS)/spare_reach.txt \
+	  SPARE_REACH_SLEW=0.5 SPARE_REACH_MARGIN=$(SPARE_REACH_MARGIN) SPARE_REACH_HELD=$(SPARE_REACH_HELD) \
+	  SPARE_REACH_SPARE_MASTERS="$$(python3 scripts/check_floorplan.py --config flow/config.mk --print-setting SPARE_NEAR_MIX \
+	    | tr ' ' '\n' | cut -d= -f2 | sort -u | tr '\n' ' ')" \
+	  $(OPENROAD_EXE) -threads $(NUM_CORES) -exit scripts/spare_reach.tcl > $(FLOW)/spare_reach.log 2>&1 \
+	  || { tail -5 $(FLOW)/spare_reach.log; exit 1; }
+	cat $(FLOW_REPORTS)/spare_reach.txt
 
 # What CI runs of the layout
 .PHONY: flow-ci
@@ -263,8 +310,8 @@ ci:
 # of its routed design run; revisions B and A1 are made by their ECOs on
 # revision A's routed database and go the same way; the hand-off views of
 # all three come last. Each step runs even when an earlier one failed.
-SIGNOFF_STEPS := layouts signoff-runs worst-paths check-final check-floorplan check-floorplan-fails \
-  spare-report apb-cross apb-cross-fails reva1-counters reva1-counters-fails revb-check reva1-eco-fails \
+SIGNOFF_STEPS := layouts signoff-runs worst-paths check-final clock-paths reva1-scan-sim check-floorplan check-floorplan-fails \
+  spare-report spare-reach apb-cross apb-cross-fails reva1-counters reva1-counters-fails revb-check reva1-eco-fails \
   handoff handoff-check handoff-check-fails
 
 .PHONY: signoff layouts signoff-runs

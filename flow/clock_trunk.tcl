@@ -67,10 +67,16 @@ utl::info FLW 1001 [format "pix_clk trunk: %d cells from (%.1f, %.1f) to (%.1f, 
 
 # Clock gates split by location
 # A gate whose registers spread over more than CLOCK_GATE_REGION um gets a
-# copy for each square of that size that holds registers, placed at their
-# centre. Squares with fewer than CLOCK_GATE_LEAST registers join the
-# nearest larger group. Each copy takes the same clock, enable and test
-# enable, so the function is unchanged, and the gated trees stay local.
+# copy for each square of that size that holds registers. Squares with
+# fewer than CLOCK_GATE_LEAST registers join the nearest larger group when
+# its centre lies within CLOCK_GATE_JOIN um, and get a copy of their own
+# otherwise. Each copy takes the same clock, enable and test enable, so the
+# function is unchanged, and the gated trees stay local.
+# Every gate and copy then stands at the centre of its registers, also a
+# gate whose registers lie in one square: left where placement put it, by
+# its enable logic, a gate stood up to 225 um from its registers, and its
+# gated tree was the deepest branch of the whole tree (run record
+# clock-tree-2).
 proc centre_of { iterms } {
   set x 0.0
   set y 0.0
@@ -82,7 +88,39 @@ proc centre_of { iterms } {
   list [expr { $x / [llength $iterms] }] [expr { $y / [llength $iterms] }]
 }
 
+# A group of more than CLOCK_GATE_MOST registers is cut in two at the
+# median of its longer side, again until none is larger, so that no gated
+# tree needs more than about two levels.
+proc split_groups { groups most } {
+  set done {}
+  while { [llength $groups] } {
+    set group [lindex $groups 0]
+    set groups [lrange $groups 1 end]
+    if { [llength $group] <= $most } {
+      lappend done $group
+      continue
+    }
+    set points {}
+    foreach iterm $group {
+      set box [[$iterm getInst] getBBox]
+      lappend points [list $iterm [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    }
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+    set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+    set axis [expr { $width >= $height ? 1 : 2 }]
+    set points [lsort -integer -index $axis $points]
+    set half [expr { [llength $points] / 2 }]
+    lappend groups [lmap point [lrange $points 0 [expr { $half - 1 }]] { lindex $point 0 }]
+    lappend groups [lmap point [lrange $points $half end] { lindex $point 0 }]
+  }
+  return $done
+}
+
 set region [expr { round($::env(CLOCK_GATE_REGION) * $dbu) }]
+set join [expr { round($::env(CLOCK_GATE_JOIN) * $dbu) }]
+set centred 0
 set gates {}
 foreach inst [$block getInsts] {
   if { [string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] } {
@@ -98,32 +136,46 @@ foreach gate $gates {
     set box [[$iterm getInst] getBBox]
     dict lappend groups "[expr { [$box xMin] / $region }],[expr { [$box yMin] / $region }]" $iterm
   }
-  if { [dict size $groups] < 2 } { continue }
-
-  set large {}
-  set small {}
-  foreach key [dict keys $groups] {
-    if { [llength [dict get $groups $key]] >= $::env(CLOCK_GATE_LEAST) } {
-      lappend large [dict get $groups $key]
-    } else {
-      lappend small [dict get $groups $key]
-    }
-  }
-  if { ![llength $large] } { continue }
-  foreach group $small {
-    lassign [centre_of $group] x y
-    set nearest 0
-    set best ""
-    for { set i 0 } { $i < [llength $large] } { incr i } {
-      lassign [centre_of [lindex $large $i]] gx gy
-      set distance [expr { abs($gx - $x) + abs($gy - $y) }]
-      if { $best == "" || $distance < $best } {
-        set best $distance
-        set nearest $i
+  if { ![dict size $groups] } { continue }
+  if { [dict size $groups] == 1 } {
+    set large [dict values $groups]
+    incr centred
+  } else {
+    set large {}
+    set small {}
+    foreach key [dict keys $groups] {
+      if { [llength [dict get $groups $key]] >= $::env(CLOCK_GATE_LEAST) } {
+        lappend large [dict get $groups $key]
+      } else {
+        lappend small [dict get $groups $key]
       }
     }
-    lset large $nearest [concat [lindex $large $nearest] $group]
+    if { ![llength $large] } {
+      set large [list [lindex $small 0]]
+      set small [lrange $small 1 end]
+    }
+    set large_centres [lmap group $large { centre_of $group }]
+    foreach group $small {
+      lassign [centre_of $group] x y
+      set nearest 0
+      set best ""
+      for { set i 0 } { $i < [llength $large_centres] } { incr i } {
+        lassign [lindex $large_centres $i] gx gy
+        set distance [expr { abs($gx - $x) + abs($gy - $y) }]
+        if { $best == "" || $distance < $best } {
+          set best $distance
+          set nearest $i
+        }
+      }
+      if { $best <= $join } {
+        lset large $nearest [concat [lindex $large $nearest] $group]
+      } else {
+        lappend large $group
+        lappend large_centres [list $x $y]
+      }
+    }
   }
+  set large [split_groups $large $::env(CLOCK_GATE_MOST)]
   set large [lsort -decreasing -command { apply {{a b} { expr { [llength $a] - [llength $b] } }} } $large]
 
   lassign [centre_of [lindex $large 0]] x y
@@ -147,7 +199,8 @@ foreach gate $gates {
     incr copies
   }
 }
-utl::info FLW 1003 "$copies copies of [llength $gates] clock gates placed by their registers."
+utl::info FLW 1003 "$copies copies of [llength $gates] clock gates placed by their registers;\
+  $centred gates had their registers in one square."
 
 # Gated nets
 # Each gate, and each copy, drives the tree built behind it. A clock buffer

@@ -87,16 +87,17 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_report.tcl
 
 # Spare cells
 # Groups for metal-only fixes are added once the cells have settled, before
-# legalization. A group holds what a small fix of a few gates needs: two
-# NAND2 and two NOR2, two inverters, an AND-OR and an OR-AND gate, a 2:1 mux,
-# an XOR, a weak and a strong buffer, a flop with an asynchronous reset and
-# an antenna diode, since a change in metal alone can't add one. Every
-# register lies within 140 um of a group (about 150 once legalized), and
-# within 100 um in the control modules.
+# legalization (flow/spare_cells.tcl; the specification's section on spare
+# cells gives the plan and its reasons). A full group holds what a small
+# fix of a few gates needs: two NAND2 and two NOR2, two inverters, an
+# AND-OR and an OR-AND gate, a 2:1 mux, an XOR, a weak and a strong buffer,
+# a flop with an asynchronous reset and an antenna diode, since a change in
+# metal alone can't add one. Every register lies within 140 um of a full
+# group (about 150 once legalized), within 100 um in the sequencer, the
+# tracker and the clusterer, and within 95 um in the APB slave, whose reach
+# by drive is 99.6 um (make spare-reach).
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/spare_cells.tcl
-export SPARE_RADIUS = 140
-export SPARE_CONTROL_RADIUS = 100
-export SPARE_CONTROL_MODULES = u_apb u_regs u_sequencer u_tracker u_cluster
+export SPARE_REACHES = u_apb=95 u_sequencer=100 u_tracker=100 u_cluster=100 *=140
 export SPARE_MIX = nand2_0=sky130_fd_sc_hd__nand2_1 nand2_1=sky130_fd_sc_hd__nand2_1 \
   nor2_0=sky130_fd_sc_hd__nor2_1 nor2_1=sky130_fd_sc_hd__nor2_1 \
   inv_0=sky130_fd_sc_hd__inv_2 inv_1=sky130_fd_sc_hd__inv_2 \
@@ -104,6 +105,17 @@ export SPARE_MIX = nand2_0=sky130_fd_sc_hd__nand2_1 nand2_1=sky130_fd_sc_hd__nan
   mux2=sky130_fd_sc_hd__mux2_1 xor2=sky130_fd_sc_hd__xor2_1 \
   buf2=sky130_fd_sc_hd__buf_2 buf8=sky130_fd_sc_hd__buf_8 \
   dfrtp=sky130_fd_sc_hd__dfrtp_1 diode=sky130_fd_sc_hd__diode_2
+# Near groups in the register file: its next states come from x1 cells
+# (a21oi_1 the most common), which hold 0.45 ns at the slow corner with a
+# spare input over only 45 um of wire; less the wire beside the register
+# and over the detour of a route, that is 27 um. A near group holds what a
+# fix to a register's next state needs: a 2:1 mux, an AND-OR and an OR-AND
+# gate, a NAND2, a NOR2, an inverter and a buffer. With groups this close,
+# the full groups need not stand within 100 um of the register file too.
+export SPARE_NEAR_REACHES = u_regs=27
+export SPARE_NEAR_MIX = mux2=sky130_fd_sc_hd__mux2_1 a21oi=sky130_fd_sc_hd__a21oi_1 \
+  o21ai=sky130_fd_sc_hd__o21ai_1 nand2=sky130_fd_sc_hd__nand2_1 nor2=sky130_fd_sc_hd__nor2_1 \
+  inv=sky130_fd_sc_hd__inv_1 buf2=sky130_fd_sc_hd__buf_2
 export SCAN_CHAINS_PIX = 7
 
 # scan_en tree
@@ -151,9 +163,19 @@ export PORT_BUFFER = sky130_fd_sc_hd__buf_4
 # Gate copies: one for every 250 um square that holds two or more of a
 # gate's registers. With a least of 32, gates of 32 registers on both faces
 # of a model map kept one tree round the macro, 2.2 ns deep, and pix_clk's
-# insertion delay came out at 3.62 ns; with 2 it is 3.42 ns.
+# insertion delay came out at 3.62 ns; with 2 it is 3.42 ns. A lone
+# register joins the nearest copy within 250 um, else gets its own. Every
+# gate and copy stands at the centre of its registers, and a group of more
+# than 32 is cut in two. The tree builder pads every branch up to its
+# deepest, which was a gate left 132 um from its registers (1.0 ns from the
+# gate's input to its flops), and then gates of 130 to 240 registers with
+# two-level trees of 0.8 ns (run record clock-tree-2). Groups of at most
+# 64 left 3.396 ns on this layout, at most 32 left 3.137 ns, for 86 more
+# gate copies.
 export CLOCK_GATE_REGION = 250
 export CLOCK_GATE_LEAST = 2
+export CLOCK_GATE_JOIN = 250
+export CLOCK_GATE_MOST = 32
 export CLOCK_LEAF_SLEW = 0.19
 export CLOCK_NET_SLEW = 0.38
 
@@ -176,6 +198,17 @@ export SLEW_MARGIN = 10
 export SLEW_CHECK_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export SLEW_CHECK_MARGIN = 10
 export SLEW_CHECK_ROUNDS = 2
+export SLEW_CHECK_CUT_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+# Setup after routing is repaired on sign-off's extraction up to 0.35 ns:
+# sign-off must read at least 0.30 ns, and release 1.3's layout came out of
+# repair on global routes at +0.236 ns and read +0.262 ns at sign-off, on
+# the comparator's limit adder chain (+0.298 ns after the slew rounds).
+# This repair is not limited to few cells: the few-cell repair first takes
+# on the worst ends, here the clock-domain crossings' delay bounds at
+# +0.16 ns, which it can't improve, and left the adder chain as it was. It
+# changed about 2,300 cells, 1,150 of them new buffers and inverters, for
+# +0.393 ns at sign-off (run record clock-tree-2).
+export ROUTED_SETUP_MARGIN = 0.35
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 export ANTENNA_DIODE = sky130_fd_sc_hd__diode_2

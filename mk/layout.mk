@@ -11,8 +11,9 @@ FORCE:
 override FLOW_CORES := 8
 
 # Scripts that only read a finished layout (views, pictures) are left out, so
-# that editing them never reruns a stage.
-FLOW_FILES := mk/layout.mk tools/flow.mk flow/config.mk \
+# that editing them never reruns a stage; flow/view_spef.tcl is in, since the
+# ECO rounds after detailed routing extract with it.
+FLOW_FILES := mk/layout.mk tools/flow.mk flow/config.mk flow/view_spef.tcl \
   $(filter-out flow/view_%.tcl flow/picture.tcl,$(wildcard flow/*.tcl))
 FLOW_SETTINGS = FLOW_CORES=$(FLOW_CORES) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
   OPENROAD_EXE=$(OPENROAD_EXE)

@@ -123,3 +123,11 @@ reva1-eco-fails: $(REVA1_ECO_RESULTS)/6_final.def
 	grep -h 'FLW-1208\|FLW-1209' $(REVA1_FAILS)/eco.log
 	rm -rf $(REVA1_FAILS)/results
 	@echo "The cone script failed on revision A's own netlist and the ECO on an unheld route, as they must."
+
+# Scan shift simulation of revision A1's netlist, as of revision A's, with
+# its failing cases: the ECO leaves the scan chains of revision A's layout
+# as they are, so revision A's chain report serves
+.PHONY: reva1-scan-sim
+reva1-scan-sim: $(REVA1_ECO_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory scan-sim scan-sim-fails SCAN_SIM=$(BUILD)/scan-sim-reva1 \
+	  SCAN_SIM_DEF=$(REVA1_ECO_RESULTS)/6_final.def

@@ -13,6 +13,8 @@ MACRO_ORIENTATIONS = {"N", "FN", "S", "FS"}
 PIX_CHAINS = 7
 SPARE_REACH = 150.0
 SPARE_AREA_SHARE = 0.02
+# What legalization may move a near group, beyond the reach the flow plans
+SPARE_NEAR_LEGALIZATION = 5.0
 CHECKS = ["outline", "macros", "pins", "scan", "layers", "spares"]
 
 
@@ -532,10 +534,29 @@ def cell_centre(design, masters, name):
     return entry["place"][0] / dbu + width / 2, entry["place"][1] / dbu + height / 2
 
 
+def spare_reaches(text):
+    """module=um entries of a reach setting, '*' for the rest"""
+    reaches = {}
+    for word in text.split():
+        module, um = word.split("=")
+        reaches[module] = float(um)
+    return reaches
+
+
+def reach_of(reaches, name):
+    for module, um in reaches.items():
+        if module != "*" and name.startswith(module + "."):
+            return um
+    return reaches.get("*")
+
+
 def check_spares(design, masters, settings):
     faults = []
-    mix = dict(word.split("=") for word in settings["SPARE_MIX"].split())
-    mix["tie"] = "sky130_fd_sc_hd__conb_1"
+    mixes = {}
+    for kind, setting in (("full", "SPARE_MIX"), ("near", "SPARE_NEAR_MIX")):
+        mix = dict(word.split("=") for word in settings[setting].split())
+        mix["tie"] = "sky130_fd_sc_hd__conb_1"
+        mixes[kind] = mix
     groups = {}
     for name, entry in design["components"].items():
         match = re.fullmatch(r"(spare_\d{3})_(\w+)", name)
@@ -543,20 +564,26 @@ def check_spares(design, masters, settings):
             groups.setdefault(match.group(1), {})[match.group(2)] = name
     if not groups:
         return ["the placement holds no spare groups"], ""
+
+    # Each group holds one mix exactly, by its members' kinds
+    kinds = {}
     for group, members in sorted(groups.items()):
-        for kind, master in mix.items():
-            if kind not in members:
-                faults.append(f"{group} has no {kind}")
-            elif design["components"][members[kind]]["master"] != master:
+        fitting = [kind for kind, mix in mixes.items() if set(members) == set(mix)]
+        if not fitting:
+            faults.append(f"{group} holds {sorted(members)}, which is neither the full nor the near mix")
+            continue
+        kinds[group] = fitting[0]
+        for kind, master in mixes[fitting[0]].items():
+            if design["components"][members[kind]]["master"] != master:
                 faults.append(f"{group}_{kind} is a {design['components'][members[kind]]['master']}, not {master}")
-        for kind in members:
-            if kind not in mix:
-                faults.append(f"{group}_{kind} is not in the mix")
 
     centres = {}
     for group, members in groups.items():
         points = [cell_centre(design, masters, name) for name in members.values()]
         centres[group] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+    full_centres = [centres[group] for group, kind in kinds.items() if kind == "full"]
+    if not full_centres:
+        return faults + ["the placement holds no full spare group"], ""
 
     spare_cells = {name for members in groups.values() for name in members.values()}
     cells = [name for name, entry in design["components"].items()
@@ -565,36 +592,74 @@ def check_spares(design, masters, settings):
     registers = [name for name in cells if is_register(design["components"][name]["master"]) and name not in spare_cells]
     if not registers:
         return faults + ["the placement holds no registers"], ""
+
+    # Long reach: a full group within SPARE_REACH of every register
     worst = 0.0
     far = []
     for name in registers:
         x, y = cell_centre(design, masters, name)
-        distance = min(math.hypot(x - cx, y - cy) for cx, cy in centres.values())
+        distance = min(math.hypot(x - cx, y - cy) for cx, cy in full_centres)
         worst = max(worst, distance)
         if distance > SPARE_REACH:
             far.append((distance, name))
     for distance, name in sorted(far, reverse=True):
-        faults.append(f"register {name} is {distance:.1f} um from the nearest spare group (at most {SPARE_REACH:.0f})")
+        faults.append(f"register {name} is {distance:.1f} um from the nearest full spare group (at most {SPARE_REACH:.0f})")
+
+    # Short reach: a group of either kind within the module's near reach,
+    # plus what legalization may move a group, of every register of the
+    # modules that have one
+    near_reaches = spare_reaches(settings["SPARE_NEAR_REACHES"])
+    near_worst = {}
+    near_far = []
+    for name in registers:
+        reach = reach_of(near_reaches, name)
+        if reach is None:
+            continue
+        module = name.split(".")[0]
+        x, y = cell_centre(design, masters, name)
+        distance = min(math.hypot(x - cx, y - cy) for cx, cy in centres.values())
+        near_worst[module] = max(near_worst.get(module, 0.0), distance)
+        if distance > reach + SPARE_NEAR_LEGALIZATION:
+            near_far.append((distance, name, reach))
+    for module in (module for module in near_reaches if module != "*"):
+        if module not in near_worst:
+            faults.append(f"no register of {module}, which has a near reach, was found")
+    for distance, name, reach in sorted(near_far, reverse=True):
+        faults.append(f"register {name} is {distance:.1f} um from the nearest spare group "
+                      f"(near reach {reach:.0f} + {SPARE_NEAR_LEGALIZATION:.0f} um)")
 
     spare_area = cell_area(design, masters, spare_cells)
     total_area = cell_area(design, masters, cells)
     share = spare_area / total_area
     if share > SPARE_AREA_SHARE:
         faults.append(f"spare cells take {100 * share:.2f}% of the cell area (at most {100 * SPARE_AREA_SHARE:.0f}%)")
-    summary = (f"{len(groups)} groups, {len(spare_cells)} cells, {spare_area:.1f} um2 "
+    counts = {kind: sum(1 for value in kinds.values() if value == kind) for kind in mixes}
+    near_text = ", ".join(f"{module} {near_worst[module]:.1f} um (reach {near_reaches[module]:.0f})"
+                          for module in sorted(near_worst))
+    summary = (f"{counts['full']} full and {counts['near']} near groups, {len(spare_cells)} cells, {spare_area:.1f} um2 "
                f"({100 * share:.2f}% of {total_area:.1f} um2); {len(registers)} registers, "
-               f"farthest {worst:.1f} um from a group")
+               f"farthest {worst:.1f} um from a full group; farthest from any group: {near_text}")
     return faults, summary
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--outline", required=True, help="outline record of the flow")
+    parser.add_argument("--def", dest="def_file")
+    parser.add_argument("--outline", help="outline record of the flow")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
+    parser.add_argument("--print-setting", help="print one setting of the flow's config.mk and stop")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--checks", default=",".join(CHECKS))
     options = parser.parse_args()
+    if options.print_setting:
+        settings = read_settings(options.config)
+        if options.print_setting not in settings:
+            print(f"no setting {options.print_setting} in {options.config}", file=sys.stderr)
+            return 1
+        print(settings[options.print_setting])
+        return 0
+    if not options.def_file or not options.outline:
+        parser.error("--def and --outline are needed for the checks")
 
     design = read_def(options.def_file)
     masters = read_lefs(options.lef)

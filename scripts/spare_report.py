@@ -81,7 +81,15 @@ def main():
     total_area = sum(sizes[cells[name]] for name in counted)
     spare_area = sum(sizes[master] for master in spares.values())
 
+    # A full group holds an XOR and a flop, a near group neither
+    full = {group for group in groups if f"{group}_xor2" in spares}
+    kinds = {"full": full, "near": set(groups) - full}
     print(f"groups {len(groups)}")
+    for kind, members in kinds.items():
+        names = [name for name in spares if name[:9] in members]
+        print(f"groups_{kind} {len(members)}: {len(names)} cells, "
+              f"{sum(sizes[spares[name]] for name in names):.1f} um2, "
+              f"{sum(leakage[spares[name]] for name in names):.2f} nW")
     print(f"cells {len(spares)}")
     print(f"area_um2 {spare_area:.1f}")
     print(f"area_share_percent {100 * spare_area / total_area:.2f} (of {total_area:.1f} um2 of standard cells, fill and taps left out)")
