@@ -142,3 +142,56 @@ Second reading
        tlast and tuser; the receiver keeps only packets of 128 beats with no
        tuser after the first, so a row cut after 127 beats is not completed.
      - bench run test=pix_reset (closing beat first after the reset)
+
+Review of release 1.2
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The spare plan's reach was a round number (100 um), while the x1
+       cells beside the register file's registers hold 0.5 ns at the slow
+       corner over about 50 um of wire: a patch to a group beyond that
+       missed slew whatever its form (revision A1, 19 pins).
+     - serious
+     - Reach measured from drive (``make spare-reach``): 27 um in the
+       register file, about 100 um in the APB slave. Near groups of eight
+       cells within 27 um of every register of the register file; full
+       groups within 95 um in the APB slave.
+     - run records spares-2 and reva1-2; the floorplan check in CI holds
+       both reaches and fails on the placement without its near groups
+   * - V2
+     - pix_clk's insertion delay had no margin against a placement change:
+       3.238 to 3.546 ns against 3.5 ns from one netlist.
+     - serious
+     - The deepest branch was a clock gate left 132 um from its 32 flops
+       (1.0 ns from its input to the flops), reached in the 50 um layout
+       through a slower first split of the tree. Every gate and copy now
+       stands at its registers' centre, and groups of more than 32 are cut
+       in two.
+     - run record clock-tree-2 (every layout of the job, with insertion
+       and skew); ``make check-clock`` and ``make clock-paths``
+   * - V3
+     - A setup loss without its path: the 40 um layout left +0.261 ns
+       against +0.308 ns.
+     - moderate
+     - The worst path of these layouts is the comparator's limit adder
+       chain (twelve full adders, 9.3 ns), fed by a k_local flop through
+       three repair buffers; its slack moves with their placement. Setup
+       is now repaired after detailed routing on sign-off's extraction, by
+       sizing, up to 0.35 ns.
+     - run records clock-tree-2 and release-1.3 (the path, before and
+       after)
+   * - V4
+     - Revision A1's netlist was never shifted in simulation.
+     - moderate
+     - ``make reva1-scan-sim``: the scan shift simulation and its two
+       failing cases on revision A1's routed netlist, in ``make signoff``.
+     - run record release-1.3

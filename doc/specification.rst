@@ -933,8 +933,8 @@ Spare cells
 ~~~~~~~~~~~
 
 Revision A carries spare cells, so that a late fix can be made in the metal
-masks alone. They stand in groups, and each group holds what a fix of a few
-gates needs:
+masks alone. They stand in groups of two kinds. A full group holds what a
+fix of a few gates needs:
 
 =====================  =====  ===============================================
 Cell                   Count  Use
@@ -952,24 +952,91 @@ diode_2                1      an antenna rule broken by a rerouted net, since
 conb_1                 1      ties every input of the group low
 =====================  =====  ===============================================
 
+A near group holds only what a fix to a register's next state needs: a
+mux2_1 (the old or a new next state), an a21oi_1 and an o21ai_1 (a set or a
+clear term in one cell), a nand2_1 and a nor2_1, an inv_1 and a buf_2, with
+its conb_1: eight cells, 41.3 um2 against 103.8 um2 for a full group. It has
+no flop, XOR, strong buffer or diode, since a next-state fix needs none of
+them and a full group stands within 140 um.
+
+Reach. A fix to a register's next state takes the old next state from the
+small cell beside the register (its final gate) out to a spare gate and
+back. At the slow corner such a cell keeps the 0.5 ns slew limit over a
+short wire only, so the reach of a group follows from drive, as ``make
+spare-reach`` (scripts/spare_reach.tcl) measures it on revision A's routed
+layout with the sign-off extraction:
+
+* which cells drive the registers' D pins in each module, and of those the
+  weak ones (drive 0 or 1): in the register file 166 of 313, a21oi_1 the
+  most common (81);
+* the wire capacitance at which each weak master's output slew reaches
+  0.45 ns (10% in hand, as the flow's slew repair keeps, since extracted
+  nets came out a few percent over what repair saw) at the module's median
+  input slew, with the heaviest spare input (mux2_1 S, 3.36 fF) as the
+  load; the wire that three in four of the module's weak drivers hold,
+  counted by instance, is the module's drive figure;
+* that capacitance over the layout's median of 0.185 fF per um of routed
+  two-pin net gives the wire length; less the wire that the net already
+  has beside the register (the median of the weak drivers' D nets), and
+  over the detour of a route (the 90th percentile of routed length over
+  straight distance, 1.33), it gives the reach.
+
+Release 1.3's layout (run release-1.3):
+
+===========  =========  ============================  ==============  =======
+Module       Registers  Weak drivers on D             Wire held (um)  Reach
+===========  =========  ============================  ==============  =======
+u_apb        135        38%, a22o_1 at the limit      136             99.5 um
+u_regs       383        53%, a21oi_1 at the limit     45              27.5 um
+u_sequencer  155        96%, o22ai_1 at the limit     36              22.1 um
+u_tracker    262        61%, xor2_1 at the limit      44              29.5 um
+===========  =========  ============================  ==============  =======
+
+(``make spare-reach`` prints the other modules too.) The plan uses the
+reach where late fixes are likely:
+
+* the register file (u_regs) holds every software-visible register and
+  counter, and revision A1's fix is one; its registers get near groups
+  within 27 um;
+* the APB slave (u_apb) is in too, but its next states come from a22o_1 and
+  buffers, which reach about 100 um, so its registers get full groups
+  within 95 um and need no near groups;
+* the sequencer, tracker and clusterer keep full groups within 100 um, as in
+  release 1.2: their fixes are less likely than those of the register file,
+  and near groups at their reach of 22 to 30 um would take about as many
+  groups again as the whole plan, past 2% of the cell area;
+* the datapath (stitcher, comparator, remap, buffers) keeps full groups
+  within 140 um.
+
+A fix at a register whose final gate is among the weakest quarter
+(a31oi_1, o22ai_1 and other gates of three or more inputs in the register
+file) may still need its patch to keep that gate and feed one of its inputs
+from a spare, so that the spare drives the long wire. That is a limit of
+the plan, not checked by any run.
+
 The groups are added by flow/spare_cells.tcl after global placement, before
-legalization. It takes the placed registers by query and covers them
-greedily from south to north: a register that no group reaches yet seeds a
-group at the register nearest to the mean of its uncovered neighbours, so
-that a group always stands in a row among registers, never over a macro or
-in the free south end. The reach is 140 um, and 100 um for the registers of
-the APB slave, the register file, the sequencer, the tracker and the
-clusterer, where fixes are most likely. The gates are dont_touch. The flop is
+legalization, in two covers. The first places full groups: a register that
+no group reaches yet seeds a group at the register nearest to the mean of
+the uncovered registers within reach of the seed, so that a group always
+stands in a row among registers, never over a macro or in the free south
+end; the reaches are those above (SPARE_REACHES). The second places near
+groups where a register of the register file has no group of either kind
+within 27 um (SPARE_NEAR_REACHES). The gates are dont_touch. The flop is
 left free, because the tree builder stops on a dont_touch register, and its
 clock is tied low, so it is no clock sink. Spare flops join no scan chain.
 
 The floorplan check in CI holds the groups to this plan on the placed
-design: the mix of every group, every register within 150 um of a group's
-centre, and the spare cells at most 2% of the standard-cell area. Run
-release-1.2 has 75 groups of 15 cells, 1,125 cells with 7,788.7 um2, 1.60%
-of the 485,877 um2 of standard cells of the routed design, and 4.04 nW of
-leakage at the typical corner (``make spare-report``). The farthest register
-is 140.4 um from a group.
+design: the mix of every group (full or near), every register within
+150 um of a full group's centre, every register of the register file within
+27 um (plus 5 um for legalization) of a group of either kind, and the spare
+cells at most 2% of the standard-cell area. It fails on the placement with
+all groups taken out, and on the placement with only the near groups taken
+out (``make check-floorplan-fails``). Release 1.3's layout has 61 full and
+41 near groups, 1,243 cells with 8,027.7 um2, 1.64% of the 489,737 um2 of
+standard cells of the routed design; leakage at the typical corner is
+3.29 nW in the full groups and 0.96 nW in the near ones, 4.25 nW in all
+(``make spare-report``). The farthest register is 119.4 um from a full
+group, and the farthest register of the register file 27.7 um from a group.
 
 Power
 ~~~~~
