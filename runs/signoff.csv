@@ -2,50 +2,50 @@ name,figure,value
 biarritz_swi,bench_input_stall_cycles,0
 biarritz_swi,bench_row_cycles,280
 biarritz_swi,bench_row_latency_cycles,196
-biarritz_swi,cell_area_um2,485877
+biarritz_swi,cell_area_um2,491490
 biarritz_swi,core_area_um2,5.54905e+06
 biarritz_swi,die_area_um2,5.64974e+06
-biarritz_swi,excepted_endpoints,2702
+biarritz_swi,excepted_endpoints,2706
 biarritz_swi,exceptions,14
-biarritz_swi,hold_slack_ns,0.094196
+biarritz_swi,hold_slack_ns,0.088406
 biarritz_swi,max_delays_ns,13.333
 biarritz_swi,period_ns,13.333
-biarritz_swi,power_mw,94.0894
-biarritz_swi,setup_slack_ns,0.307676
-biarritz_swi,standard_cell_power_mw,22.9928
+biarritz_swi,power_mw,94.272
+biarritz_swi,setup_slack_ns,0.393314
+biarritz_swi,standard_cell_power_mw,23.1769
 biarritz_swi,synth_cells,27383
-biarritz_swi,timed_endpoints,41059
-biarritz_swi,wire_length_um,2.44583e+06
+biarritz_swi,timed_endpoints,41291
+biarritz_swi,wire_length_um,2.47191e+06
 biarritz_swi_reva1,bench_input_stall_cycles,0
 biarritz_swi_reva1,bench_row_cycles,280
 biarritz_swi_reva1,bench_row_latency_cycles,196
-biarritz_swi_reva1,cell_area_um2,485877
+biarritz_swi_reva1,cell_area_um2,491490
 biarritz_swi_reva1,core_area_um2,5.54905e+06
 biarritz_swi_reva1,die_area_um2,5.64974e+06
-biarritz_swi_reva1,excepted_endpoints,2702
+biarritz_swi_reva1,excepted_endpoints,2706
 biarritz_swi_reva1,exceptions,14
-biarritz_swi_reva1,hold_slack_ns,0.094196
+biarritz_swi_reva1,hold_slack_ns,0.088406
 biarritz_swi_reva1,max_delays_ns,13.333
 biarritz_swi_reva1,period_ns,13.333
-biarritz_swi_reva1,power_mw,94.0904
-biarritz_swi_reva1,setup_slack_ns,0.307676
+biarritz_swi_reva1,power_mw,94.2722
+biarritz_swi_reva1,setup_slack_ns,0.393314
 biarritz_swi_reva1,synth_cells,27480
-biarritz_swi_reva1,timed_endpoints,41059
-biarritz_swi_reva1,wire_length_um,2.44827e+06
+biarritz_swi_reva1,timed_endpoints,41291
+biarritz_swi_reva1,wire_length_um,2.4732e+06
 biarritz_swi_revb,bench_input_stall_cycles,0
 biarritz_swi_revb,bench_row_cycles,280
 biarritz_swi_revb,bench_row_latency_cycles,196
-biarritz_swi_revb,cell_area_um2,487113
+biarritz_swi_revb,cell_area_um2,492726
 biarritz_swi_revb,core_area_um2,5.54905e+06
 biarritz_swi_revb,die_area_um2,5.64974e+06
-biarritz_swi_revb,eco_touched_share,0.00604404
-biarritz_swi_revb,excepted_endpoints,2702
+biarritz_swi_revb,eco_touched_share,0.00587079
+biarritz_swi_revb,excepted_endpoints,2706
 biarritz_swi_revb,exceptions,14
-biarritz_swi_revb,hold_slack_ns,0.094196
+biarritz_swi_revb,hold_slack_ns,0.088406
 biarritz_swi_revb,max_delays_ns,13.333
 biarritz_swi_revb,period_ns,13.333
-biarritz_swi_revb,power_mw,94.0931
-biarritz_swi_revb,setup_slack_ns,0.153815
+biarritz_swi_revb,power_mw,94.2768
+biarritz_swi_revb,setup_slack_ns,0.190918
 biarritz_swi_revb,synth_cells,27383
-biarritz_swi_revb,timed_endpoints,41059
-biarritz_swi_revb,wire_length_um,2.51238e+06
+biarritz_swi_revb,timed_endpoints,41291
+biarritz_swi_revb,wire_length_um,2.53832e+06
