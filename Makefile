@@ -318,8 +318,11 @@ SIGNOFF_STEPS := layouts signoff-runs worst-paths check-final clock-paths reva1-
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
 
-# The three layouts are built one after the other, and their sign-off runs
-# then go side by side, five threads each.
+# The three layouts are built one after the other. Revision A's and B's
+# sign-off runs then go side by side, five threads each, and revision A1's
+# follows alone: with all three side by side, a release run ran out of the
+# machine's 47 GB of memory and revision A1's run was killed (run record
+# release-1.3).
 layouts:
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory revb
@@ -328,8 +331,10 @@ layouts:
 SIGNOFF_RUN_CORES := 5
 
 signoff-runs:
-	$(MAKE) --no-print-directory -k -j 3 signoff-full revb-signoff reva1-signoff \
-	  NUM_CORES=$(SIGNOFF_RUN_CORES) REVA1_SIGNOFF_CORES=$(SIGNOFF_RUN_CORES)
+	status=0; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-full revb-signoff NUM_CORES=$(SIGNOFF_RUN_CORES) || status=1; \
+	$(MAKE) --no-print-directory reva1-signoff REVA1_SIGNOFF_CORES=8 || status=1; \
+	exit $$status
 
 # Scan shift, four-state reset and APB crossing simulations
 include tools/xsim.mk
