@@ -10,11 +10,10 @@ supply straps, which continue the top's. This note gives the chip team what
 it needs to place, power, time and test the block. Ports and registers are
 described in the Biarritz-SWI interface document.
 
-Figures name the run that made them. They come from run release-1.2, one
-``make signoff`` from a clean checkout, which signed off revision B, passed
-every check of revision A but two missed targets of cell count and cell
-area, and every check of revision A1 but slew at the slow corner on 19
-pins (both listed as open), built the views of all three revisions and
+Figures name the run that made them. They come from run release-1.3, one
+``make signoff`` from a clean checkout, which signed off revisions B and A1,
+passed every check of revision A but two missed targets of cell count and
+cell area (listed as open), built the views of all three revisions and
 timed them again outside the sign-off command.
 
 Hand-off views
@@ -75,11 +74,11 @@ Liberty of the two SRAMs and the SDC, as in this example at the slow corner:
 
 Sign-off also counts recovery, removal and clock-gating checks, so the two
 variables must be set to reproduce its figures. Such a session reproduced
-every sign-off slack of the three revisions within 0.47 ps, in both modes
-at all three corners, at every port path as well (run release-1.2; ``make
+every sign-off slack of the three revisions within 0.43 ps, in both modes
+at all three corners, at every port path as well (run release-1.3; ``make
 handoff-check`` repeats it). The table gives revision A's figures, which revision
 A1 repeats; revision B's differ only at its ports (stream budgets of 7.0 and
-6.9 ns), with a worst setup slack of 0.154 ns at ss and 2.948 ns at tt,
+6.9 ns), with a worst setup slack of 0.191 ns at ss,
 both at m_def_tready, and hold of 0.094 ns at ff.
 
 ======  =============  ===================  =====================
@@ -130,9 +129,9 @@ valid 5.0 ns before the next one (7.0 and 6.9 ns in revision B). APB has
 9.0 ns each way against pclk. In the SDC each budget is resolved on the
 routed layout at the register whose clock arrives nearest the mean, late
 arrival for -max and early for -min. At the slow corner, for example, an
-s_pix input of revision A gets 5.3 + 3.243 = 8.543 ns of -max input delay
-and an m_row output 5.0 - 3.243 = 1.757 ns of -max output delay (run
-release-1.2).
+s_pix input of revision A gets 5.3 + 3.065 = 8.365 ns of -max input delay
+and an m_row output 5.0 - 3.065 = 1.935 ns of -max output delay (run
+release-1.3).
 
 Pin order
 ---------
@@ -140,7 +139,7 @@ Pin order
 East-edge pins are on met3 at a 10 um pitch, north-edge pins on met2 at
 about 10 um. biarritz_swi_pins.txt of each revision lists every pin with its
 position, from north to south on the east edge and from west to east on the
-north edge. In revision A (run release-1.2, pins unchanged since release 1.0):
+north edge. In revision A (run release-1.3, pins unchanged since release 1.0):
 
 =====================================================  ============  ====================
 East edge, north to south                              Pins          Centres (y, um)
@@ -158,7 +157,7 @@ m_row_tdata[31] down to m_row_tdata[0]
 Revision B keeps every pin of revision A except the m_def group, which moves
 to the south end of the east edge: m_def_tdata[0] at y = 380.00 um down to
 m_def_tdata[31], then m_def_tlast, m_def_tready and m_def_tvalid at 40.00 um
-from the south-east corner, at the same pitch and layer (run release-1.2,
+from the south-east corner, at the same pitch and layer (run release-1.3,
 which also checks them with ``make revb-pins``). Revision A1 keeps revision
 A's pins. The north edge holds 104 pins in every revision: pclk, presetn,
 pix_rst_n, APB, scan_en, test_mode, scan_in and scan_out.
@@ -175,20 +174,20 @@ the block's pix_clk pin as a sink whose registers clock this late:
 Corner         Arrival at the mean     Earliest pin    Latest pin
                register, early/late
 =============  ======================  ==============  ==============
-ss_100C_1v60   2.934 / 3.243 ns        2.925 ns        3.279 ns
-tt_025C_1v80   1.643 / 1.816 ns
-ff_n40C_1v95   1.094 / 1.209 ns
+ss_100C_1v60   2.773 / 3.065 ns        2.764 ns        3.144 ns
+tt_025C_1v80   1.561 / 1.726 ns
+ff_n40C_1v95   1.043 / 1.153 ns
 =============  ======================  ==============  ==============
 
 The table gives revision A. At the slow corner its insertion delay is
-3.279 ns and its skew 0.353 ns over all 8,665 pins, against the
+3.144 ns and its skew 0.380 ns over all 8,665 pins, against the
 specification's 3.5 and 0.7 ns. The clock networks of revisions B and A1
 are revision A's. These come from the project's clock check on the
-hand-off parasitics (run release-1.2). The arrivals at the mean
+hand-off parasitics (run release-1.3). The arrivals at the mean
 register come from the same sessions that resolve the port delays. pclk
 reaches its registers 0.88 ns after its pin on average at the slow corner
-(sign-off's mean clock arrival). Behind the trunk, 119 clock gates and 154
-copies of them, each placed by its registers, gate most of the registers;
+(sign-off's mean clock arrival). Behind the trunk, 119 clock gates and 273
+copies of them, each at the centre of its registers, gate most of them;
 the tree is balanced across them.
 
 Power grid
@@ -205,8 +204,9 @@ of 1.6 um every 30 um carry it down to the met1 rails, and the met5 straps drop
 onto the SRAMs' vccd1 and vssd1 pins on met4 where they cross them.
 
 The specification allows the block 3% of the 1.8 V supply, 54 mV, of static
-drop per rail. Fed at the strap ends, run release-1.2 measured 3.78 mV on
-VPWR (0.21%) and 3.11 mV on VGND (0.17%), both worst at u_line_buf_0, at
+drop per rail. Fed at the strap ends, run release-1.3 measured 3.78 mV on
+VPWR (0.21%, worst at u_line_buf_0) and 3.12 mV on VGND (0.17%, worst at
+u_row_buf_0), at
 the typical corner. The block thus uses about 7% of its
 allowance, and the rest is
 left to the top's grid up to the strap ends.
@@ -215,8 +215,8 @@ Power
 -----
 
 On the workload of the testbench (one row every 280 cycles at 75 MHz) the
-block draws 94.1 mW at the typical corner, about 52 mA at 1.8 V, of which
-23.0 mW in standard cells (run release-1.2; 104.9 mW before the clock gates
+block draws 94.3 mW at the typical corner, about 52 mA at 1.8 V, of which
+23.2 mW in standard cells (run release-1.3; 104.9 mW before the clock gates
 of release 1.1). The nine SRAMs are counted at 4 mW for each 256x32 macro
 and 5 mW for each 512x32 macro, 40 mW in all. The block has 119 clock gates,
 whose enables are idle for most of a line period; the specification lists
@@ -243,26 +243,32 @@ Capture                1            0           Functional paths, synchronizers 
 Scan uses mux-D scan flops in eight chains. Chains 0 to 6 run from
 scan_in[0..6] to scan_out[0..6] on pix_clk, five of 1,235 flops and two of
 1,236. Chain 7 runs from scan_in[7] to scan_out[7] on pclk with 137 flops
-(run release-1.2). Chains never mix clocks. Shift is timed at 40 ns
+(run release-1.3). Chains never mix clocks. Shift is timed at 40 ns
 (25 MHz) on both clocks, and the reset pins must be held inactive while
 shifting. Capture has no SDC of its own. Every chain was flushed in simulation on
-the final netlists of revisions A and B (run release-1.2). Revision A1 has
-revision A's chains, and its netlist was not shifted in simulation.
+the final netlists of revisions A, B and A1 (run release-1.3); revision A1
+has revision A's chains.
 
 Spare cells
 -----------
 
-Revision A carries 75 groups of spare gates for fixes in the metal masks
-alone, 1,125 cells with 7,788.7 um2 (1.60% of the standard-cell area) and
-4.04 nW of leakage at the typical corner (run release-1.2). Each group has
-two NAND2, two NOR2, two inverters, an AND-OR and an OR-AND gate, a 2:1 mux,
-an XOR, a buf_2 and a buf_8, a flop with an asynchronous reset and an
-antenna diode, all with their inputs tied low by the group's own tie cell.
-Every register of the block is within 150 um of a group. The spare cells
-are instances named spare_NNN_KIND in the netlist and the LEF's
-obstructions cover them. They switch nothing, and their flops are tied
-in reset with the clock low, so they are no clock sinks and join no scan
-chain. Revision A1 uses 18 of them.
+Revision A carries spare gates for fixes in the metal masks alone, in two
+kinds of groups (run release-1.3): 61 full groups, each with two NAND2, two
+NOR2, two inverters, an AND-OR and an OR-AND gate, a 2:1 mux, an XOR, a
+buf_2 and a buf_8, a flop with an asynchronous reset and an antenna diode;
+and 41 near groups in the register file, each with a 2:1 mux, an AND-OR
+and an OR-AND gate, a NAND2, a NOR2, an inverter and a buf_2. All have
+their inputs tied low by the group's own tie cell. In all 1,243 cells with
+8,027.7 um2 (1.63% of the standard-cell area) and 4.25 nW of leakage at the
+typical corner. Every register of the block is within 150 um of a full
+group, and every register of the register file within about 27 um of a
+group, the distance over which the small cells beside its registers hold
+the slew limit at the slow corner with a spare input as their load (the
+specification, section Spare cells). The spare cells are instances named
+spare_NNN_KIND in the netlist and the LEF's obstructions cover them. They
+switch nothing, and their flops are tied in reset with the clock low, so
+they are no clock sinks and join no scan chain. Revision A1 uses 11 of
+them.
 
 Revision A1
 -----------
@@ -280,9 +286,8 @@ are revision A's except mcon, met1, via, met2, via2 and met3; via3, met4,
 via4 and met5, which carry the grid and the straps shared with the top, are
 unchanged, and so are every cell and its place. The hand-off folder
 build/handoff/revA1 has the same files as revision A's, and reva1.tcl, the
-script that made it. Revision A1 misses the 0.5 ns slew limit at the slow
-corner on 19 pins near the register file (worst 0.897 ns), which stands
-open; timing, equivalence, DRC and LVS pass.
+script that made it. Revision A1 is signed off like revision A, slew at the
+slow corner included (run release-1.3).
 
 Revision B keeps revision A's behaviour in this release: a clear that
 meets an increment leaves zero.

@@ -903,23 +903,34 @@ The trunk is two large clock inverters, one just inside the pin and one at
 the core's centre, on the pin's row through the channel between the line and
 row buffers. Each clock gate whose registers spread over more than a 250 um
 square is copied once for each such square that holds two or more of them,
-the copy placed at their centre and sharing the gate's clock, enable and test
-enable; a lone register joins the nearest copy. The 119 gates of release 1.1
-have 154 copies. With copies only for squares of 32 registers, the gates of
-the model maps' read-data captures, whose registers stand on both faces of a
-macro, each kept one tree round the macro, 2.2 ns deep, and the whole tree
-came out 0.12 ns over its limit. The trees behind the gates and
-their copies are built first, of buffers only, so that the tree below the
-trunk can balance them; each gate drives its own tree. After the trees, every
-tree cell whose loads see a slow edge at the slow corner is sized up within
-its family, with aims below sign-off's limits: 0.19 ns at register clock pins
-(150 ps at the typical corner is the limit) and 0.38 ns at the inputs of tree
-cells (0.5 ns). The tree builder aims at 0.18 ns at register clock pins.
+sharing the gate's clock, enable and test enable; a lone register joins the
+nearest copy within 250 um, else it gets a copy of its own. Every gate and
+copy then stands at the centre of its registers, and a group of more than
+32 registers is cut in two at the median of its longer side until none is
+larger. The 119 gates of release 1.3 have 273 copies. The trees behind the
+gates and their copies are built first, of buffers only, so that the tree
+below the trunk can balance them; each gate drives its own tree. After the
+trees, every tree cell whose loads see a slow edge at the slow corner is
+sized up within its family, with aims below sign-off's limits: 0.19 ns at
+register clock pins (150 ps at the typical corner is the limit) and 0.38 ns
+at the inputs of tree cells (0.5 ns). The tree builder aims at 0.18 ns at
+register clock pins.
 
-Measured on the routed design of run release-1.2 by the project's clock
+The tree builder pads every branch up to the deepest one, so the deepest
+gated branch sets the insertion delay. Release 1.2 left gates whose
+registers lay in one square where placement had put them, one of them
+132 um from its 32 flops and 1.0 ns deep below its input, and that branch
+set the insertion delay; a layout whose upper tree reached it 0.25 ns
+later went over the limit (run record clock-tree-2). With gates at their
+registers and groups of at most 32, the deepest gated branch is about
+0.65 ns below the gate's input. The upper levels of the tree stay the
+builder's and still move by some 0.15 to 0.25 ns from one placement to the
+next, so the released tree is held to 3.35 ns, 0.15 ns under the limit.
+
+Measured on the routed design of run release-1.3 by the project's clock
 check at the slow corner, over 8,647 register and 18 macro clock pins:
-insertion delay 3.279 ns and skew 0.353 ns (3.419 ns and 0.376 ns in release
-1.1).
+insertion delay 3.144 ns and skew 0.380 ns (3.279 ns and 0.353 ns in release
+1.2, 3.419 ns and 0.376 ns in release 1.1).
 
 Sign-off level
 ~~~~~~~~~~~~~~
@@ -975,7 +986,7 @@ layout with the sign-off extraction:
   input slew, with the heaviest spare input (mux2_1 S, 3.36 fF) as the
   load; the wire that three in four of the module's weak drivers hold,
   counted by instance, is the module's drive figure;
-* that capacitance over the layout's median of 0.185 fF per um of routed
+* that capacitance over the layout's median of 0.186 fF per um of routed
   two-pin net gives the wire length; less the wire that the net already
   has beside the register (the median of the weak drivers' D nets), and
   over the detour of a route (the 90th percentile of routed length over
@@ -986,10 +997,10 @@ Release 1.3's layout (run release-1.3):
 ===========  =========  ============================  ==============  =======
 Module       Registers  Weak drivers on D             Wire held (um)  Reach
 ===========  =========  ============================  ==============  =======
-u_apb        135        38%, a22o_1 at the limit      136             99.5 um
-u_regs       383        53%, a21oi_1 at the limit     45              27.5 um
-u_sequencer  155        96%, o22ai_1 at the limit     36              22.1 um
-u_tracker    262        61%, xor2_1 at the limit      44              29.5 um
+u_apb        135        38%, a22o_1 at the limit      136             99.2 um
+u_regs       383        53%, a21oi_1 at the limit     44              27.6 um
+u_sequencer  155        96%, o22ai_1 at the limit     36              21.9 um
+u_tracker    262        60%, o2bb2ai_1 at the limit   43              28.5 um
 ===========  =========  ============================  ==============  =======
 
 (``make spare-reach`` prints the other modules too.) The plan uses the
@@ -1003,7 +1014,7 @@ reach where late fixes are likely:
   within 95 um and need no near groups;
 * the sequencer, tracker and clusterer keep full groups within 100 um, as in
   release 1.2: their fixes are less likely than those of the register file,
-  and near groups at their reach of 22 to 30 um would take about as many
+  and near groups at their reach of 22 to 29 um would take about as many
   groups again as the whole plan, past 2% of the cell area;
 * the datapath (stitcher, comparator, remap, buffers) keeps full groups
   within 140 um.
@@ -1032,7 +1043,7 @@ design: the mix of every group (full or near), every register within
 cells at most 2% of the standard-cell area. It fails on the placement with
 all groups taken out, and on the placement with only the near groups taken
 out (``make check-floorplan-fails``). Release 1.3's layout has 61 full and
-41 near groups, 1,243 cells with 8,027.7 um2, 1.64% of the 489,737 um2 of
+41 near groups, 1,243 cells with 8,027.7 um2, 1.63% of the 491,490 um2 of
 standard cells of the routed design; leakage at the typical corner is
 3.29 nW in the full groups and 0.96 nW in the near ones, 4.25 nW in all
 (``make spare-report``). The farthest register is 119.4 um from a full
@@ -1211,9 +1222,10 @@ that the top shares and met4 the grid. So revision A1 changes only the
 masks of mcon, met1, via, met2, via2 and met3. Its sign-off holds this in a
 frozen table against revision A's final layout.
 
-Run release-1.2 made the change from 18 spares of four groups near the
-register file (four mux2, four a21oi, six inverters and four nand2) and
-routed 58 nets. The old next state of a counter bit comes from a small cell
-beside its register, and carrying it to a spare 60 to 116 um away on met1 to
-met3 breaks the 0.5 ns slew limit at the slow corner on 19 pins. That miss is
-open (run record reva1-1).
+Run release-1.2 made the change from 18 spares of four full groups, 60 to
+116 um from the small cells beside the counter registers that carry each
+bit's old next state, and broke the 0.5 ns slew limit at the slow corner on
+19 pins (run record reva1-1). Run release-1.3 made it from 11 spares, ten of
+them in the register file's near groups (section Spare cells) and one mux2
+of a full group 48 um away, and routed 50 nets; every pin holds the slew
+limit at sign-off, the tightest at 0.48 ns (run record reva1-2).

@@ -135,8 +135,7 @@ The released tree (m32) left two checks of revision A short at sign-off
   370 um met4 net from one repair buffer to another (net24237). The flow's
   slew rounds after detailed routing read it under the limit: the router's
   own extraction gave the net 100.2 fF of wire, sign-off's 121.6 fF.
-* setup: +0.262 ns against the goal of +0.30 ns. The path (run record
-  release-1.3 has it in full) runs from u_compare.k_local[3] through three
+* setup: +0.262 ns against the goal of +0.30 ns. The path (read from the sign-off run's setup report of layout m32) runs from u_compare.k_local[3] through three
   repair buffers (1.05 ns, 16 loads at the end) into the comparator's limit
   adder chain of twelve full adders (9.3 ns) to u_compare.limit[3][13];
   its capture clock comes 0.08 ns before its launch clock. The same kind

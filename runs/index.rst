@@ -218,3 +218,43 @@ means the stage did not produce that figure.
      - 0
      - 485,877 um2 cells (A); A1 slew open
      - release-1.2
+   * - clock tree: gates at their registers, groups of at most 32; setup and slew mended after routing
+     - e05978f
+     - routed, filled, GDS
+     - +0.393
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 491,490 um2 cells (A); pix_clk 3.144 ns
+     - clock-tree-2
+   * - spare groups by reach, near groups in the register file
+     - e05978f
+     - routed, filled, GDS
+     - +0.393
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 1.63% spare, 61 full and 41 near groups
+     - spares-2
+   * - revision A1 again, from near spare groups
+     - e05978f
+     - routed, filled, GDS
+     - +0.393
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 0 cells changed; slew passes at ss
+     - reva1-2
+   * - release 1.3, make signoff from a clean checkout, three revisions
+     - 0c93db9
+     - routed, filled, GDS, views
+     - +0.393
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 491,490 um2 cells (A); B and A1 SIGNOFF PASS
+     - release-1.3

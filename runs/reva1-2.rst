@@ -56,8 +56,25 @@ via3 or via4, and 0 router markers:
 
    [INFO FLW-1205] Revision A1: 11 spares used, 11 nets made, 50 nets rerouted, 0 with other held shapes, 0 cells changed, 0 router markers.
 
-The frozen check passed, with the lines of its verbose report in run
-record release-1.3.
+The frozen check against revision A, as sign-off runs it (``signoff run
+signoff/biarritz_swi_reva1.toml --only frozen -v -D reva=build/reva1/eco/start``,
+on the build that the release run repeats bit for bit):
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed
+           pass base_layers: 0 changes
+           pass placement: 0 changes
+           pass clock_tree: 0 changes
+           pass ports: 0 changes
+           pass pins: 0 changes
+           pass pin_order: 0 changes
+           pass outline: 0 changes
+           pass layer/via3: 0 changes
+           pass layer/met4: 0 changes
+           pass layer/via4: 0 changes
+           pass layer/met5: 0 changes
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=50
 
 Slew and timing
 ---------------

@@ -30,9 +30,13 @@ percentile of the detour of a route, it is the reach. Release 1.3's layout
    Reach of a spare group at the slow corner: slew limit 0.5 ns, aim 0.450 ns (10% in hand)
    Load: one spare input, sky130_fd_sc_hd__mux2_1/S, 3.36 fF
    module        regs  weak% slew_in  back_um   fF/um  detour  reach  cell at the limit
-   u_apb          135    38%  0.291      3.7   0.185    1.33   99.5  sky130_fd_sc_hd__a22o_1 (25.2 fF, 136 um of wire)
-   u_regs         383    53%  0.281      7.9   0.185    1.33   27.5  sky130_fd_sc_hd__a21oi_1 (8.3 fF, 45 um of wire)
+   u_apb          135    38%  0.287      3.5   0.186    1.33   99.2  sky130_fd_sc_hd__a22o_1 (25.2 fF, 136 um of wire)
+   u_regs         383    53%  0.299      7.4   0.186    1.33   27.6  sky130_fd_sc_hd__a21oi_1 (8.2 fF, 44 um of wire)
 
+The plan's 27 um and 95 um were set from the same measurement on an
+earlier layout of this job (27.5 and 99.5 um); the released layout measures
+27.6 and 99.2 um. The comment in flow/config.mk quotes 99.6 um, the first
+measurement of the APB slave, on layout c1 of run record clock-tree-2.
 The share of three in four is a choice. Nine in ten put the register
 file's reach at 21 um (a31oi_1 at the limit), which took 63 near groups on
 top of the full groups, about 2.4% of the cell area against the 2% limit;
@@ -47,7 +51,7 @@ The plan
 
 * Register file: near groups (eight cells, 41.3 um2) wherever a register
   has no group within 27 um.
-* APB slave: full groups within 95 um, under its reach of 99.5 um.
+* APB slave: full groups within 95 um, under its reach of 99.2 um.
 * Sequencer, tracker, clusterer: full groups within 100 um, as in release
   1.2.
 * Everything else: full groups within 140 um.
@@ -68,7 +72,7 @@ Figure                         release 1.2    release 1.3
 Full groups, near groups       75, 0          61, 41
 Spare cells                    1,125          1,243 (915 + 328)
 Spare area (um2)               7,788.7        8,027.7 (6,334.8 + 1,692.9)
-Share of standard-cell area    1.60%          1.64%
+Share of standard-cell area    1.60%          1.63%
 Leakage at tt (nW)             4.04           4.25 (3.29 + 0.96)
 Farthest register, full group  140.4 um       119.4 um
 Farthest u_regs register, any  (100 um plan)  27.7 um
