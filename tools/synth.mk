@@ -90,3 +90,39 @@ reva1-synth: $(REVA1_SYNTH_NETLIST)
 	    test -n "$$count" || { echo "no cell count in $$dir/reports/cells.txt"; exit 1; }; \
 	    echo "$$dir: $$count cells, $$(sed -n 's/^registers //p' $$dir/reports/results.txt) registers"; \
 	done
+
+# 90 MHz grade: the grade's copy of the RTL and its constraints, with the
+# same script and settings
+GRADE90_SYNTH_DIR := build/grade90/synth
+GRADE90_SYNTH_SOURCES := $(patsubst rtl/%,build/grade90/rtl/%,$(SYNTH_SOURCES))
+GRADE90_SYNTH_NETLIST := $(GRADE90_SYNTH_DIR)/$(SYNTH_TOP).v
+GRADE90_SYNTH_SDC := constraints/grade90/func.sdc
+
+.PHONY: grade90-synth grade90-equiv grade90-equiv-synth
+
+$(GRADE90_SYNTH_DIR)/inputs.sha: FORCE $(GRADE90_SYNTH_SOURCES)
+	@mkdir -p $(@D)
+	@{ echo $(GRADE90_SYNTH_SOURCES) lanes$(SYNTH_LANES) threads$(SYNTH_THREADS); \
+	  cat $(GRADE90_SYNTH_SOURCES) $(GRADE90_SYNTH_SDC) constraints/sram_corners.sdc tools/synth.tcl tools/synth.mk; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "90 MHz grade synthesis: inputs changed"; fi
+
+$(GRADE90_SYNTH_NETLIST): $(GRADE90_SYNTH_DIR)/inputs.sha
+	rm -rf $(GRADE90_SYNTH_DIR)/stages $(GRADE90_SYNTH_DIR)/hints $(GRADE90_SYNTH_DIR)/reports $@
+	printf '%s\n' $(GRADE90_SYNTH_SOURCES) > $(GRADE90_SYNTH_DIR)/sources.txt
+	gatesyn --run-record $(GRADE90_SYNTH_DIR)/run.json tools/synth.tcl sources=$(GRADE90_SYNTH_DIR)/sources.txt \
+	    out=$(GRADE90_SYNTH_DIR) lanes=$(SYNTH_LANES) threads=$(SYNTH_THREADS) sdc=$(GRADE90_SYNTH_SDC) \
+	    > $(GRADE90_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(GRADE90_SYNTH_DIR)/synth.log; exit 1; }
+	grep -h '\[FLOW-040\]' $(GRADE90_SYNTH_DIR)/synth.log
+
+grade90-synth: $(GRADE90_SYNTH_NETLIST)
+
+# Equivalence of the grade's netlists with its RTL
+GRADE90_EQ_DEF ?= build/grade90/flow/results/sky130hd/$(SYNTH_TOP)/base/3_place.def
+GRADE90_EQ_ARGS = sources=$(GRADE90_SYNTH_DIR)/sources.txt hints=$(GRADE90_SYNTH_DIR)/hints lanes=$(SYNTH_LANES) \
+    threads=$(SYNTH_THREADS) wall=$(EQ_WALL_S)
+
+grade90-equiv: $(GRADE90_SYNTH_NETLIST) $(GRADE90_EQ_DEF)
+	tclsh tools/eqcheck.tcl def=$(GRADE90_EQ_DEF) out=build/grade90/eq/flow $(GRADE90_EQ_ARGS)
+
+grade90-equiv-synth: $(GRADE90_SYNTH_NETLIST)
+	tclsh tools/eqcheck.tcl netlist=$(GRADE90_SYNTH_NETLIST) out=build/grade90/eq/synth $(GRADE90_EQ_ARGS)
