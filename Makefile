@@ -200,7 +200,7 @@ revb-room: $(FINAL_DEF) $(VIEWS)/biarritz_swi_ss_100C_1v60.spef
 # Early sign-off of constraints and taps on the placed design
 .PHONY: signoff-early
 signoff-early: $(RESULTS)/3_place.odb
-	signoff run signoff/biarritz_swi.toml -j $(NUM_CORES) --out $(FLOW)/signoff-early \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(FLOW)/signoff-early \
 	  --early $(RESULTS)/3_place.def
 
 # Floorplan and scan targets, held against the placed design
@@ -341,6 +341,7 @@ include tools/xsim.mk
 include mk/crossing.mk
 include mk/reva1.mk
 include mk/reva1_eco.mk
+include mk/grade90.mk
 
 SCAN_SIM := $(BUILD)/scan-sim
 SCAN_SIM_DEF ?= $(RESULTS)/3_place.def

@@ -13,7 +13,10 @@ override FLOW_CORES := 8
 # Scripts that only read a finished layout (views, pictures) are left out, so
 # that editing them never reruns a stage; flow/view_spef.tcl is in, since the
 # ECO rounds after detailed routing extract with it.
-FLOW_FILES := mk/layout.mk tools/flow.mk flow/config.mk flow/view_spef.tcl \
+# FLOW_CONFIG names the settings of the layout: revision A's, or the 90 MHz
+# grade's, which include them.
+FLOW_CONFIG ?= flow/config.mk
+FLOW_FILES := mk/layout.mk tools/flow.mk flow/config.mk $(FLOW_CONFIG) flow/view_spef.tcl \
   $(filter-out flow/view_%.tcl flow/picture.tcl,$(wildcard flow/*.tcl))
 FLOW_SETTINGS = FLOW_CORES=$(FLOW_CORES) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
   OPENROAD_EXE=$(OPENROAD_EXE)
@@ -37,7 +40,7 @@ $(eval $(call stamp,gds,$(FLOW_FILES) scripts/gds_pin_shapes.py $(RESULTS)/6_fin
 
 # Stock flow
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW) \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(CURDIR)/$(FLOW) \
   NUM_CORES=$(FLOW_CORES) OPENROAD_EXE=$(OPENROAD_EXE) OPENSTA_EXE=$(OPENSTA_EXE) \
   FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC))
 
