@@ -104,10 +104,23 @@ grade90-%: $(GRADE90_RTL_FILES)
 GRADE90_RC := $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 GRADE90_SLOW_LIBS = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(filter %.lib,$(KIT_FILES))
 
-.PHONY: grade90-classes-placed grade90-classes-routed
+.PHONY: grade90-classes-placed grade90-classes-cts
 grade90-classes-placed: $(GRADE90_RESULTS)/3_place.odb
 	CLASSES_ODB=$< CLASSES_LIBS="$(GRADE90_SLOW_LIBS)" CLASSES_SDC=$(GRADE90_SDC)/func.sdc CLASSES_RC=$(GRADE90_RC) \
 	  CLASSES_REPORT=$(GRADE90_FLOW)/reports/classes_placed.txt \
 	  $(OPENROAD_EXE) -threads $(NUM_CORES) -exit scripts/path_classes.tcl > $(GRADE90_FLOW)/classes_placed.log 2>&1 \
 	  || { tail -5 $(GRADE90_FLOW)/classes_placed.log; exit 1; }
 	cat $(GRADE90_FLOW)/reports/classes_placed.txt
+
+# The same after the clock tree, with propagated clocks
+grade90-classes-cts: $(GRADE90_RESULTS)/4_cts.odb
+	CLASSES_ODB=$< CLASSES_LIBS="$(GRADE90_SLOW_LIBS)" CLASSES_SDC=$(GRADE90_SDC)/func.sdc CLASSES_RC=$(GRADE90_RC) \
+	  CLASSES_TREE=1 CLASSES_REPORT=$(GRADE90_FLOW)/reports/classes_cts.txt \
+	  $(OPENROAD_EXE) -threads $(NUM_CORES) -exit scripts/path_classes.tcl > $(GRADE90_FLOW)/classes_cts.log 2>&1 \
+	  || { tail -5 $(GRADE90_FLOW)/classes_cts.log; exit 1; }
+	cat $(GRADE90_FLOW)/reports/classes_cts.txt
+
+# Testbench, coverage and mutants on the grade's RTL through the sign-off command
+.PHONY: grade90-function
+grade90-function: grade90-design $(GRADE90_RTL_FILES)
+	signoff run $(GRADE90_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(GRADE90)/signoff-function

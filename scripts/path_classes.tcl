@@ -21,7 +21,8 @@ foreach lib $::env(CLASSES_LIBS) {
 }
 read_db $::env(CLASSES_ODB)
 set ::SIGNOFF_ROLE slow
-if {$spef ne ""} {
+set propagated [expr {$spef ne "" || ([info exists ::env(CLASSES_TREE)] && $::env(CLASSES_TREE))}]
+if {$propagated} {
     set ::clock_tree_built 1
 }
 source $::env(CLASSES_SDC)
@@ -33,6 +34,11 @@ if {$spef ne ""} {
 } else {
     estimate_parasitics -placement
     set wires "estimated after placement"
+}
+if {$propagated} {
+    append wires ", clocks propagated"
+} else {
+    append wires ", ideal clocks"
 }
 
 proc cells {pattern} {
@@ -81,21 +87,6 @@ proc path_line {path} {
 set report [open $::env(CLASSES_REPORT) w]
 set corner_note "slow corner, func mode, wires $wires"
 
-# Worst endpoints
-puts $report "# setup at the $corner_note: ten worst endpoints"
-puts $report "# slack (ns), startpoint -> endpoint, data delay from the launch, pins, largest stages (pin, ns)"
-set worst {}
-foreach path [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1] {
-    lappend worst [list [get_property $path slack] $path]
-}
-if {[llength $worst] == 0} {
-    puts "ERROR: no timed path"
-    exit 1
-}
-foreach entry [lrange [lsort -real -index 0 $worst] 0 9] {
-    puts $report [path_line [lindex $entry 1]]
-}
-
 # Worst slack of each class
 set srams [get_cells -filter "ref_name =~ sky130_sram_*" *]
 set gates [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" *]
@@ -133,6 +124,21 @@ foreach {class selection} $classes {
         continue
     }
     puts $report [format "%-28s %s" $class [path_line [lindex $paths 0]]]
+}
+puts $report ""
+# Worst endpoints
+puts $report "# setup at the $corner_note: ten worst endpoints"
+puts $report "# slack (ns), startpoint -> endpoint, data delay from the launch, pins, largest stages (pin, ns)"
+set worst {}
+foreach path [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1] {
+    lappend worst [list [get_property $path slack] $path]
+}
+if {[llength $worst] == 0} {
+    puts "ERROR: no timed path"
+    exit 1
+}
+foreach entry [lrange [lsort -real -index 0 $worst] 0 9] {
+    puts $report [path_line [lindex $entry 1]]
 }
 close $report
 puts "path_classes: wrote $::env(CLASSES_REPORT)"
