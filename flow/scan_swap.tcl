@@ -42,14 +42,28 @@ foreach inst [$block getInsts] {
 }
 
 # Clock gates already have SCE; it must come from scan_en, directly or
-# through buffers that repair put in at the floorplan
+# through buffers and pairs of inverters that repair put in at the floorplan
 set scan_enable_nets [list $scan_enable]
-for { set index 0 } { $index < [llength $scan_enable_nets] } { incr index } {
-  foreach iterm [[lindex $scan_enable_nets $index] getITerms] {
+set inverted_nets {}
+set reached [list $scan_enable 0]
+for { set index 0 } { $index < [llength $reached] } { incr index 2 } {
+  set net [lindex $reached $index]
+  set inverted [lindex $reached [expr { $index + 1 }]]
+  foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if { [$iterm isInputSignal] && [regexp {^sky130_fd_sc_hd__(clk)?buf_} [[$inst getMaster] getName]] } {
-      foreach output [$inst getITerms] {
-        if { [$output isOutputSignal] && [$output getNet] != "NULL" } { lappend scan_enable_nets [$output getNet] }
+    set master [[$inst getMaster] getName]
+    if { ![$iterm isInputSignal] } { continue }
+    if { [regexp {^sky130_fd_sc_hd__(clk)?buf_} $master] } {
+      set next $inverted
+    } elseif { [regexp {^sky130_fd_sc_hd__(clk)?inv_} $master] } {
+      set next [expr { !$inverted }]
+    } else {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+        lappend reached [$output getNet] $next
+        if { $next } { lappend inverted_nets [$output getNet] } else { lappend scan_enable_nets [$output getNet] }
       }
     }
   }
