@@ -195,3 +195,113 @@ Review of release 1.2
      - ``make reva1-scan-sim``: the scan shift simulation and its two
        failing cases on revision A1's routed netlist, in ``make signoff``.
      - run record release-1.3
+
+Review of the 90 MHz grade
+--------------------------
+
+The grade's plan (specification, section 90 MHz grade) was reviewed from the
+requirements and that section alone, before its layout. G1 to G7 are that
+review's findings. R1 to R4 come from the review of release 1.3 and bear on
+the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The tracker's hit stage delays the enables of the wall stores by a
+       cycle. If the stored position came from the live beat counter, a
+       wall at pixel 401 (beat 100) would be stored as 405.
+     - serious as reported; no fault in the RTL
+     - The beat index, row start and valid flag are registered with the
+       hits, and the stores compare nothing with what they hold, so the
+       registered beat loads them as the live one did. The section now
+       says so.
+     - locked testbench on the grade's RTL at 11.111 ns, run test=tracker
+       among them; mutants and coverage on the grade's RTL
+   * - G2
+     - The half-cycle SRAM read had no figure for skew and derates between
+       the macro's clock pin and its capture flop.
+     - moderate
+     - The section gives the trial's measured slack after the tree
+       (+2.28 ns, skew and derates included) and says that the capture flop
+       takes its clock from the macro's tree.
+     - run record grade90-trial; sign-off's slack on the grade's layout
+       (worst paths by class in run record grade90-closure)
+   * - G3
+     - The grid is revision A's and every current grows by 90/75, so a drop
+       above 2.5% in revision A would break 3% in the grade.
+     - moderate
+     - Revision A's drop is 0.21% on VPWR (0.17% on VGND), about 0.25% at
+       1.2 times the power; the section states it.
+     - sign-off's ir on the grade's layout
+   * - G4
+     - The port figures left out the 5% derates on the tree: with 0.7 ns of
+       skew an input keeps 4.58 ns, not 4.7, and an output 4.84, not 5.0.
+     - minor
+     - Figures corrected. The clock check takes each sink's latency midway
+       between its early and late arrival, so 3.35 ns is a nominal figure.
+     - sign-off's port budgets and slack on the grade's layout
+   * - G5
+     - The seam sum's third stage could make the last row of a band miss
+       the search if the search started a fixed time after the row.
+     - moderate
+     - The seam sums are made from beat 1 and reach the search about 55
+       beats into the send; the search starts in the stitcher's event state
+       after the band's last row has been sent. The section now says so.
+     - locked testbench run test=stitch on the grade's RTL; the search's
+       own assertion that no seam sum is added while it runs
+   * - G6
+     - The remap limit of cycle 550 let a remap overlap the next row's,
+       which starts at cycle 543 in the grade.
+     - minor
+     - The grade's limit is cycle 543; the remap ends at about 434 (L = 4).
+     - the sequencer's assertion on the first remap read; bench
+       bench_row_cycles of 280
+   * - G7
+     - Split of radius times sine with no stated sign of each half: a
+       signed sine would need its high byte signed.
+     - minor
+     - Radius and sine are unsigned (0 to 61,568); the section says so.
+     - locked testbench run test=workload (remap against the model)
+   * - R1
+     - Run record clock-tree-2 gave revision B's m_def_tready as +0.132 ns
+       on the released layout; sign-off's record of release 1.3 has
+       +0.191 ns.
+     - minor
+     - The two figures are of different layouts or extractions: on release
+       1.3's layout, rebuilt from its commit, revision B's ECO check
+       (the router's extraction) reads +0.156 ns and sign-off +0.191 ns. The
+       +0.132 ns figure matches neither, and its layout is not recorded.
+       The record now names the layout of each figure.
+     - run record clock-tree-2, section Ports
+   * - R2
+     - Release 1.3's setup repair after routing added about 1,150 buffers
+       and inverters for 0.095 ns, on the comparator's limit chain of
+       twelve full adders (9.3 ns).
+     - moderate
+     - In the grade the chain is split in the RTL (patch 02), and setup
+       repair after routing is a few-cell step whose added cells are
+       counted.
+     - run record grade90-closure
+   * - R3
+     - Revision A's worst path ends at a clock gate's enable fed from pixel
+       data; a gate's clock arrives before its registers', so this class
+       loses first at a shorter period (-0.935 ns in the trial).
+     - serious at 90 MHz
+     - The tracker registers each beat's hits; the gate enables come from
+       flops (patch 06).
+     - run records grade90-trial and grade90-closure (tracker class)
+   * - R4
+     - The tree's upper levels move by 0.15 to 0.25 ns between placements,
+       and 4 of 24 layouts of release 1.3 went over 3.5 ns, with no bound
+       held in the flow.
+     - serious
+     - See run record grade90-clock-tree.
+     - every grade layout's insertion delay and skew in run record
+       grade90-clock-tree

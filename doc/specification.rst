@@ -1229,3 +1229,153 @@ bit's old next state, and broke the 0.5 ns slew limit at the slow corner on
 them in the register file's near groups (section Spare cells) and one mux2
 of a full group 48 um away, and routed 50 nets; every pin holds the slew
 limit at sign-off, the tightest at 0.48 ns (run record reva1-2).
+
+90 MHz grade
+------------
+
+The 90 MHz grade is revision A for a faster sensor, which sends the same
+rows of 1,024 pixels every 280 cycles on an 11.111 ns pix_clk (3.11 us a
+row, against 3.73 us). It is a new full-layer tapeout with revision A's
+ports, pins, sides and crossbar order, outline, macros, grid and met5
+straps, and it carries revision A1's counter change. Its sign-off level is
+biarritz_swi_90, with its own limits. Its RTL is revision A's with revision
+A1's patch and the grade's own patches in grade90/, which make applies in
+order to a copy; revision A's files are not changed.
+
+Budgets at 11.111 ns
+~~~~~~~~~~~~~~~~~~~~
+
+The crossbar keeps its budgets in ns, so the time left inside the block
+shrinks by the whole 2.222 ns of the period. Port times count from the mean
+clock arrival at the registers, as in revision A, with 0.4 ns of setup
+uncertainty and 5% of on-chip variation.
+
+==========================  ===========  ==============================  ==============
+Path                        Budget       Left inside the block           At 75 MHz
+==========================  ===========  ==============================  ==============
+Stream input to flop        5.3 ns       11.111 - 5.3 - 0.4 = 5.411 ns   7.633 ns
+Flop to stream output       5.0 ns       11.111 - 5.0 - 0.4 = 5.711 ns   7.933 ns
+APB in and out (pclk)       9.0 ns       20 - 9.0 - 0.4 = 10.6 ns        10.6 ns
+SRAM read, half cycle       -            5.556 - 0.4 = 5.156 ns          6.267 ns
+pclk to pix_clk crossing    11.111 ns    bound, clock latency ignored    13.333 ns
+Scan shift                  40 ns        unchanged                       40 ns
+==========================  ===========  ==============================  ==============
+
+A port register's clock is propagated, so a register clocked earlier than
+the mean loses that much on an input path, and one clocked later loses it
+on an output path. With a skew of at most 0.7 ns at the registers and the
+5% derates on a tree of 3.35 ns, an input keeps at least 4.58 ns and an
+output at least 4.84 ns, and every port is registered next to its pin. The
+SRAM read is the time from the macro's data out, after the falling edge, to
+its capture flop beside the macro face, which takes its clock from the same
+tree as the macro: 1.21 ns at the slow corner for the 2 KB macro with its
+largest load (section Budgets), an estimate, since the macros have typical
+views only. In the trial the worst read kept 2.28 ns of slack after the
+tree, skew and derates included.
+
+pix_clk keeps revision A's limits of 3.5 ns of insertion delay and 0.7 ns
+of skew at the slow corner. The project's clock check takes each sink's
+latency midway between its early and late arrival, so the derates cancel.
+The released layout is held to 3.35 ns, since the tree's upper levels move
+from one placement to the next. Each macro is taken at its 75 MHz power
+scaled by 90/75: 4.8 mW for a 256x32 and 6.0 mW for a 512x32, 48 mW for the
+nine. Static drop grows with the current: revision A's 0.21% on VPWR at
+94.1 mW becomes about 0.25% at 1.2 times the power, against the 3% limit.
+
+Line period at 90 MHz
+~~~~~~~~~~~~~~~~~~~~~
+
+The line period stays 280 cycles, so every cycle count of revision A's
+budget holds. One RTL change adds a cycle to the tracker update:
+
+=======================================  ==========================  ==================
+Step                                     Cycles of row n's period    Limit
+=======================================  ==========================  ==================
+Pixels written into line buffer n mod 2  0 to 255                    one beat a cycle
+Hits of the last beat registered         256
+Wall search complete                     257
+Filter (two cycles), tracker updated     259
+First lane position (three cycles)       262
+First line-buffer address registered     263, 8 after the last beat  14 after it (269)
+Remap of 600 bins (L = 4)                263 to about 434            ends before 543
+Stitch, compare, send on m_row           after the remap ends        128 beats
+=======================================  ==========================  ==================
+
+The sequencer starts the remap on the tracker's update_done, counted
+against the row ends it has seen, so the extra cycle needs no change there,
+and its assertion still holds the first remap read within 14 cycles of the
+row's last beat. The remap ends one cycle later than in revision A. It must
+end before row n+1's first remap read, 280 cycles after row n's, at cycle
+543; at L = 3 it ends at about 484.
+
+RTL changes
+~~~~~~~~~~~
+
+At 11.111 ns the paths that revision A met with repair become the worst
+ones. The trial (run record grade90-trial) synthesized and placed revision
+A1's RTL at the grade's period with revision A's flow and found them by
+class. Each change below is one patch in grade90/. The first five and the
+seventh keep every cycle of the data path or add one inside a unit that
+waits on a handshake; the sixth adds the tracker's cycle above.
+
+====  =========================  ======================================================  ===========  ==========================
+#     Patch                      Path it serves                                          Slack (1)    Cycles added
+====  =========================  ======================================================  ===========  ==========================
+01    compare_distance           odd-beat select and its 64 loads ahead of each bin's    -0.786 ns    none
+                                 distance to its model mean
+02    compare_limit              k times the variance: twelve full adders in one stage,  +0.103 ns    none
+                                 repaired after routing in release 1.3
+03    remap_offset               radius times sine (12 by 16 bits) in one stage          -0.521 ns    none
+04    remap_weight               the left pixel's weight (16 - fraction) ahead of the    -0.084 ns    none
+                                 interpolation's multiplies
+05    stitch_seam_sum            twelve distances and their sum in two stages            -0.178 ns    one on each seam sum
+06    tracker_hit_stage          pixel data through the gradient and window compares     -0.935 ns    one on the tracker update
+                                 to the enables of the wall-store clock gates
+07    stitch_search_lanes        band-sum taps and three-sum adders ahead of the first   -0.337 ns    one on each band search
+                                 pick of the search
+====  =========================  ======================================================  ===========  ==========================
+
+(1) Worst slack of the path at the slow corner after the clock tree, with
+placement wires: patches 01 to 06 from the trial, 07 from the layout with
+patches 01 to 06.
+
+The comparator's changes take the distance and both partial products of k
+times the variance from both halves of the model word side by side, and the
+beat picks one of each after them. The limit stage then adds two numbers of
+12 bits. The remap lane keeps radius times sine as two products of eight
+sine bits, added in the next stage ahead of the centre, and registers the
+interpolation weight with the fraction. Radius and sine are both unsigned
+(Number formats), so both products are unsigned. The stitcher's seam sum takes three
+stages, twelve distances, three sums of four and the sum of three, and its
+search registers the six lane keys before the first pick. A row's 51 seam
+sums are made from its beat 1 on, one a cycle, and reach the search about
+55 beats into the send. The band's search starts in the stitcher's event
+state after the band's last row has been sent, and the stitcher waits for
+the search's done in its search state, so neither extra cycle reaches a
+port.
+
+The tracker's wall stores sit behind clock gates. A gate's clock arrives
+before its registers' clocks, so a long path into its enable loses that
+difference on top of the period: in the trial this path had 9.9 ns of data
+from the line-buffer write flops, through each beat's gradient and window
+compares, and missed by 0.935 ns once the tree was built. The grade
+registers each beat's hits with its beat index, row start and valid flag,
+and the gates' enables then come from those flops through two gates. The
+stores compare nothing with what they hold: the first store takes a row's
+first hit and the last store every later one, so the registered beat loads
+them exactly as the live one did. The row end is delayed with the hits, so
+the filter still sees the last beat's walls.
+
+A view's load request that meets a row end now takes effect at a row end
+one cycle later than in revision A, which APB software can't tell apart,
+since its writes cross into pix_clk at no fixed cycle. A reset of the pixel
+domain clears the new valid flops with the rest, so no stage holds a beat
+of the old row after it.
+
+Clock gates of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade adds two clock gates: u_stitch.u_quads_gate behind the seam sum's
+new stage and u_stitch.u_search.u_lanes_gate behind the lane keys. The seam
+sum's first-stage gate is named u_distances_gate (u_pairs_gate in revision
+A). Each is enabled by the stage's valid flag, as its neighbours are.

@@ -172,6 +172,12 @@ Ports
 
 With propagated clocks, the port budgets count from the mean clock arrival
 at the registers, so a shorter tree leaves less of the input ports' budget
-for their paths. Revision B, made again by its ECO on the released layout,
-keeps m_def_tready at +0.132 ns against its own budget (+0.154 ns in release
-1.2); run record release-1.3 has the sign-off figures.
+for their paths. Revision B, made again by its ECO on the released layout
+of release 1.3 (rebuilt from release 1.3's commit for release 1.4, final
+DEF sha256 0351e7c9...), keeps m_def_tready at
++0.156 ns against its own budget in the ECO's own timing check, which
+extracts with the router, and at +0.191 ns at sign-off, whose extraction
+is the open OpenROAD's (+0.154 ns in release 1.2's ECO check). An earlier
+version of this record gave +0.132 ns here; that figure matches neither
+extraction of the released layout, and the layout it came from was not
+recorded.
