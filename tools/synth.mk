@@ -97,6 +97,10 @@ GRADE90_SYNTH_DIR := build/grade90/synth
 GRADE90_SYNTH_SOURCES := $(patsubst rtl/%,build/grade90/rtl/%,$(SYNTH_SOURCES))
 GRADE90_SYNTH_NETLIST := $(GRADE90_SYNTH_DIR)/$(SYNTH_TOP).v
 GRADE90_SYNTH_SDC := constraints/grade90/func.sdc
+# Paths between registers are taken 10% longer: at 11.111 ns the layout of
+# the trial came out 0.6 to 0.9 ns slower than the estimate on the worst
+# adder chains, which synthesis had built of ripple cells.
+GRADE90_SYNTH_DERATE := 0.1
 
 .PHONY: grade90-synth grade90-equiv grade90-equiv-synth
 
@@ -111,6 +115,7 @@ $(GRADE90_SYNTH_NETLIST): $(GRADE90_SYNTH_DIR)/inputs.sha
 	printf '%s\n' $(GRADE90_SYNTH_SOURCES) > $(GRADE90_SYNTH_DIR)/sources.txt
 	gatesyn --run-record $(GRADE90_SYNTH_DIR)/run.json tools/synth.tcl sources=$(GRADE90_SYNTH_DIR)/sources.txt \
 	    out=$(GRADE90_SYNTH_DIR) lanes=$(SYNTH_LANES) threads=$(SYNTH_THREADS) sdc=$(GRADE90_SYNTH_SDC) \
+	    derate=$(GRADE90_SYNTH_DERATE) \
 	    > $(GRADE90_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(GRADE90_SYNTH_DIR)/synth.log; exit 1; }
 	grep -h '\[FLOW-040\]' $(GRADE90_SYNTH_DIR)/synth.log
 

@@ -53,6 +53,13 @@ set_design_rules -same_polarity
 # Constraints
 read_sdc -read_dir /opt/signoff [dict get $options sdc]
 
+# Layout margin
+# A derate lengthens every path between registers in the estimate, for a
+# build whose layout comes out slower than the estimate says.
+if {[dict exists $options derate]} {
+    set_layout_estimate -figures [list derate [dict get $options derate]]
+}
+
 # Clock gates
 # Instantiated gates stay anyway, but one that is always enabled needs dont_touch
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
