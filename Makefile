@@ -63,10 +63,11 @@ include mk/handoff.mk
 include mk/revb.mk
 
 # pix_clk insertion delay and skew on the routed design, slow corner
+CLOCK_CHECK_SDC_FILE := constraints/func.sdc
 CLOCK_CHECK = CLOCK_CHECK_CLOCK=pix_clk CLOCK_CHECK_LEFS="$(VIEW_LEFS)" \
   CLOCK_CHECK_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(filter %.lib,$(KIT_FILES))" \
   CLOCK_CHECK_DEF=$(FINAL_DEF) CLOCK_CHECK_SPEF=$(VIEWS)/biarritz_swi_ss_100C_1v60.spef \
-  CLOCK_CHECK_SDC=constraints/func.sdc CLOCK_CHECK_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+  CLOCK_CHECK_SDC=$(CLOCK_CHECK_SDC_FILE) CLOCK_CHECK_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 CLOCK_MAX_INSERTION := 3.5
 CLOCK_MAX_SKEW := 0.7
 
@@ -137,6 +138,7 @@ signoff-full: $(FINAL_DEF) $(RESULTS)/6_final.gds
 # parasitics
 PATHS := $(BUILD)/paths
 PATHS_RUN := $(SIGNOFF_OUT)/biarritz_swi
+PATHS_SDC_DIR := constraints
 PATHS_SRAM_LIBS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_TT_1p8V_25C.lib)
 paths_corner_slow := ss_100C_1v60
 paths_corner_fast := ff_n40C_1v95
@@ -146,13 +148,13 @@ OPEN_STA_EXE ?= $(shell command -v openroad)
 worst-paths: $(foreach mode,func shift,$(foreach role,slow fast,$(PATHS)/$(mode)_$(role).txt))
 	cat $^
 
-$(PATHS)/%.txt: $(PATHS_RUN)/layout/final.odb scripts/worst_paths.tcl constraints/func.sdc constraints/shift.sdc
+$(PATHS)/%.txt: $(PATHS_RUN)/layout/final.odb scripts/worst_paths.tcl $(PATHS_SDC_DIR)/func.sdc $(PATHS_SDC_DIR)/shift.sdc
 	mkdir -p $(@D)
 	mode=$$(echo $* | cut -d_ -f1); role=$$(echo $* | cut -d_ -f2); \
 	corner=$(paths_corner_slow); [ $$role = slow ] || corner=$(paths_corner_fast); \
 	PATHS_ODB=$(PATHS_RUN)/layout/final.odb PATHS_SPEF=$(PATHS_RUN)/parasitics/$$corner.spef \
 	  PATHS_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(PATHS_SRAM_LIBS)" \
-	  PATHS_SDC=constraints/$$mode.sdc PATHS_ROLE=$$role PATHS_MODE=$$mode PATHS_REPORT=$@.tmp \
+	  PATHS_SDC=$(PATHS_SDC_DIR)/$$mode.sdc PATHS_ROLE=$$role PATHS_MODE=$$mode PATHS_REPORT=$@.tmp \
 	  $(OPEN_STA_EXE) -no_splash -threads $(NUM_CORES) -exit scripts/worst_paths.tcl > $(PATHS)/$*.log 2>&1 \
 	  || { tail -5 $(PATHS)/$*.log; exit 1; }
 	mv $@.tmp $@
@@ -287,7 +289,7 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(BUILD)/signoff-function
 
 # What CI runs, in this order
-CI_STEPS := signoff-function flow-ci equiv reva1-counters reva1-counters-fails reva1-design
+CI_STEPS = signoff-function flow-ci equiv reva1-counters reva1-counters-fails reva1-design $(GRADE90_CI_STEPS)
 
 # $(1): steps that all run; the caller fails when any of them failed
 define run_steps
@@ -308,32 +310,37 @@ ci:
 # Sign-off of every revision from a clean checkout
 # Revision A is rebuilt to GDS and signed off, then the project's own checks
 # of its routed design run; revisions B and A1 are made by their ECOs on
-# revision A's routed database and go the same way; the hand-off views of
-# all three come last. Each step runs even when an earlier one failed.
+# revision A's routed database and go the same way; the 90 MHz grade is
+# laid out from its own RTL and signed off on its own limits; the hand-off
+# views of all four come last. Each step runs even when an earlier one
+# failed.
 SIGNOFF_STEPS := layouts signoff-runs worst-paths check-final clock-paths reva1-scan-sim check-floorplan check-floorplan-fails \
   spare-report spare-reach apb-cross apb-cross-fails reva1-counters reva1-counters-fails revb-check reva1-eco-fails \
+  grade90-sdc grade90-design grade90-check-final grade90-checks grade90-counters grade90-equiv \
   handoff handoff-check handoff-check-fails
 
 .PHONY: signoff layouts signoff-runs
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
 
-# The three layouts are built one after the other. Revision A's and B's
-# sign-off runs then go side by side, five threads each, and revision A1's
-# follows alone: with all three side by side, a release run ran out of the
-# machine's 47 GB of memory and revision A1's run was killed (run record
-# release-1.3).
+# The four layouts are built one after the other. The sign-off runs then
+# go two at a time, five threads each: revisions A and B, then revision A1
+# and the 90 MHz grade. With three side by side, a release run ran out of
+# the machine's 47 GB of memory and revision A1's run was killed (run
+# record release-1.3).
 layouts:
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory revb
 	$(MAKE) --no-print-directory reva1
+	$(MAKE) --no-print-directory grade90-layout
 
 SIGNOFF_RUN_CORES := 5
 
 signoff-runs:
 	status=0; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-full revb-signoff NUM_CORES=$(SIGNOFF_RUN_CORES) || status=1; \
-	$(MAKE) --no-print-directory reva1-signoff REVA1_SIGNOFF_CORES=8 || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 reva1-signoff grade90-signoff REVA1_SIGNOFF_CORES=$(SIGNOFF_RUN_CORES) \
+	  NUM_CORES=$(SIGNOFF_RUN_CORES) || status=1; \
 	exit $$status
 
 # Scan shift, four-state reset and APB crossing simulations

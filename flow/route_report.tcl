@@ -68,6 +68,13 @@ set diode [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
 set antenna_buffer [[ord::get_db] findMaster $::env(ANTENNA_BUFFER)]
 set report $::env(FLOW_REPORTS)/route_antennas.txt
 
+# Setup repair after routing takes ROUTED_SETUP_REPAIR_ARGS where a layout
+# sets them; revision A's repairs every path under the margin.
+set routed_setup_args {}
+if { [info exists ::env(ROUTED_SETUP_REPAIR_ARGS)] } {
+  set routed_setup_args $::env(ROUTED_SETUP_REPAIR_ARGS)
+}
+
 # Slew, then antennas; a diode adds load to its net, so slew is read and
 # mended again once diodes were added.
 for { set pass 1 } { $pass <= 2 } { incr pass } {
@@ -85,7 +92,7 @@ for { set pass 1 } { $pass <= 2 } { incr pass } {
     set before [route_instances]
     global_route -start_incremental
     repair_design -slew_margin $::env(SLEW_CHECK_MARGIN)
-    repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN)
+    repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) {*}$routed_setup_args
     set changed {}
     set changed_nets {}
     foreach inst [$block getInsts] {

@@ -29,7 +29,7 @@ source $::env(CLASSES_SDC)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 source $::env(CLASSES_RC)
 if {$spef ne ""} {
-    read_spef -corner slow $spef
+    read_spef $spef
     set wires "extracted"
 } else {
     estimate_parasitics -placement
