@@ -3,6 +3,9 @@
 source $::env(PROJECT_ROOT)/flow/timing_checks.tcl
 source $::env(PROJECT_ROOT)/flow/stage_report.tcl
 source $::env(PROJECT_ROOT)/flow/clock_leaves.tcl
+if { [info exists ::env(CLOCK_TAP_BALANCE)] } {
+  source $::env(PROJECT_ROOT)/flow/clock_taps.tcl
+}
 
 # The SDC counts port delays from the mean clock arrival at the registers,
 # which exists only now, so it is read again before any repair.

@@ -202,6 +202,150 @@ foreach gate $gates {
 utl::info FLW 1003 "$copies copies of [llength $gates] clock gates placed by their registers;\
   $centred gates had their registers in one square."
 
+# Tap tree below the trunk
+# With CLOCK_TAP_LEVELS set, the trunk's end drives a designed tree of
+# CLOCK_TAP_CELL cells in place of the builder's upper levels. Each level
+# halves its parent's region across the longer side; the centre of each
+# half, moved off any macro, is that node's point. Every sink goes to the
+# nearest leaf point, and the builder works on the leaf nets alone. The
+# builder's own first splits followed the spread of the sinks and moved by
+# 0.15 to 0.25 ns between placements (run record clock-tree-2).
+# Each cell stands at its parent's point and drives the wire out to its own
+# point, so that it carries one branch: with a cell at its own point driving
+# both its branches, a clkinv_16 took 0.5 ns a stage at the slow corner and
+# the tree came out 0.57 ns later on placement estimates.
+# A tap with fewer than CLOCK_TAP_LEAST sinks is left out and its sinks go
+# to the nearest kept tap: the builder does not balance taps against each
+# other, and a tap of a few macro pins alone comes out far earlier.
+set tap_nets [list $tap_net]
+if { [info exists ::env(CLOCK_TAP_LEVELS)] } {
+  set levels $::env(CLOCK_TAP_LEVELS)
+  set tap_master [[ord::get_db] findMaster $::env(CLOCK_TAP_CELL)]
+  if { [string match *inv* [$tap_master getName]] && $levels % 2 } {
+    utl::error FLW 1005 "CLOCK_TAP_LEVELS is $levels: an odd number of inverter levels would invert pix_clk."
+  }
+
+  # Macro boxes with their clearance, in um
+  set clearance $::env(CLOCK_TAP_CLEARANCE)
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getType] == "BLOCK" } {
+      set box [$inst getBBox]
+      lappend macro_boxes [list [expr { [$box xMin] / double($dbu) - $clearance }] [expr { [$box yMin] / double($dbu) - $clearance }] \
+        [expr { [$box xMax] / double($dbu) + $clearance }] [expr { [$box yMax] / double($dbu) + $clearance }]]
+    }
+  }
+
+  # A point inside a macro's clearance moves to the nearest side of it
+  proc off_macros { x y boxes } {
+    for { set pass 0 } { $pass < 4 } { incr pass } {
+      set moved 0
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if { $x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1 } { continue }
+        set sides [lsort -real -index 0 [list [list [expr { $x - $x0 }] $x0 $y] [list [expr { $x1 - $x }] $x1 $y] \
+          [list [expr { $y - $y0 }] $x $y0] [list [expr { $y1 - $y }] $x $y1]]]
+        lassign [lindex $sides 0] distance x y
+        set moved 1
+      }
+      if { !$moved } { break }
+    }
+    list $x $y
+  }
+
+  # Planned points: one node a region, children at the centres of its halves
+  set core_x0 [expr { [$core xMin] / double($dbu) }]
+  set core_y0 [expr { [$core yMin] / double($dbu) }]
+  set core_x1 [expr { [$core xMax] / double($dbu) }]
+  set core_y1 [expr { [$core yMax] / double($dbu) }]
+  set nodes [list [list -1 $core_x0 $core_y0 $core_x1 $core_y1 $centre_x $centre_y]]
+  set level_nodes [list 0]
+  for { set level 1 } { $level <= $levels } { incr level } {
+    set next {}
+    foreach parent $level_nodes {
+      lassign [lindex $nodes $parent] - x0 y0 x1 y1
+      if { $x1 - $x0 >= $y1 - $y0 } {
+        set halves [list [list $x0 $y0 [expr { ($x0 + $x1) / 2.0 }] $y1] [list [expr { ($x0 + $x1) / 2.0 }] $y0 $x1 $y1]]
+      } else {
+        set halves [list [list $x0 $y0 $x1 [expr { ($y0 + $y1) / 2.0 }]] [list $x0 [expr { ($y0 + $y1) / 2.0 }] $x1 $y1]]
+      }
+      foreach half $halves {
+        lassign $half hx0 hy0 hx1 hy1
+        lassign [off_macros [expr { ($hx0 + $hx1) / 2.0 }] [expr { ($hy0 + $hy1) / 2.0 }] $macro_boxes] x y
+        lappend nodes [list $parent $hx0 $hy0 $hx1 $hy1 $x $y]
+        lappend next [expr { [llength $nodes] - 1 }]
+      }
+    }
+    set level_nodes $next
+  }
+
+  # Sinks to the nearest kept tap
+  proc nearest_tap { x y taps nodes } {
+    set best ""
+    foreach tap $taps {
+      lassign [lrange [lindex $nodes $tap] 5 6] tx ty
+      set distance [expr { abs($tx - $x) + abs($ty - $y) }]
+      if { $best == "" || $distance < $best } {
+        set best $distance
+        set nearest $tap
+      }
+    }
+    return $nearest
+  }
+  set sinks {}
+  foreach iterm [$tap_net getITerms] {
+    if { ![$iterm isInputSignal] } { continue }
+    set box [$iterm getBBox]
+    lappend sinks [list $iterm [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+  }
+  set taps $level_nodes
+  while { 1 } {
+    set counts [dict create]
+    foreach tap $taps { dict set counts $tap 0 }
+    foreach sink $sinks {
+      dict incr counts [nearest_tap [lindex $sink 1] [lindex $sink 2] $taps $nodes]
+    }
+    lassign [lsort -integer -stride 2 -index 1 $counts] lightest least
+    if { [llength $taps] == 1 || $least >= $::env(CLOCK_TAP_LEAST) } { break }
+    set taps [lsearch -all -inline -not -exact $taps $lightest]
+  }
+
+  # Cells of the kept taps and of the nodes above them
+  set used [dict create 0 $tap_net]
+  foreach tap $taps {
+    set chain {}
+    for { set node $tap } { ![dict exists $used $node] } { set node [lindex $nodes $node 0] } {
+      set chain [linsert $chain 0 $node]
+    }
+    foreach node $chain {
+      set parent [lindex $nodes $node 0]
+      lassign [lrange [lindex $nodes $parent] 5 6] x y
+      set inst [odb::dbInst_create $block $tap_master clock_tap_$node]
+      set output [odb::dbNet_create $block clock_tap_${node}_out]
+      $output setSigType CLOCK
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isInputSignal] } { $iterm connect [dict get $used $parent] }
+        if { [$iterm isOutputSignal] } { $iterm connect $output }
+      }
+      $inst setLocation [expr { round($x * $dbu - [$tap_master getWidth] / 2) }] [expr { round($y * $dbu - [$tap_master getHeight] / 2) }]
+      $inst setPlacementStatus PLACED
+      set_dont_touch [$inst getName]
+      dict set used $node $output
+    }
+  }
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    $iterm disconnect
+    $iterm connect [dict get $used [nearest_tap $x $y $taps $nodes]]
+  }
+  set tap_nets [lmap tap $taps { dict get $used $tap }]
+  foreach tap $taps {
+    lassign [lrange [lindex $nodes $tap] 5 6] x y
+    utl::info FLW 1006 [format "pix_clk tap clock_tap_%d towards (%.1f, %.1f) um: %d sinks." $tap $x $y \
+      [expr { [llength [[dict get $used $tap] getITerms]] - 1 }]]
+  }
+}
+
 # Gated nets
 # Each gate, and each copy, drives the tree built behind it. A clock buffer
 # beside each gate, once used to keep far tree cells off the weak gate cell,
@@ -227,6 +371,6 @@ detailed_placement
 clock_tree_synthesis -clk_nets $gated_nets -no_inverters {*}$::env(CLOCK_TREE_ARGS)
 
 # Trees below the trunk and on pclk, built by the flow's own call
-set clock_nets [list [$tap_net getName] [[[$block findBTerm pclk] getNet] getName]]
+set clock_nets [concat [lmap net $tap_nets { $net getName }] [[[$block findBTerm pclk] getNet] getName]]
 utl::info FLW 1002 "Trees on [llength $gated_nets] gated nets; the trunk's tap net and pclk follow."
 set ::env(CTS_ARGS) [concat [list -clk_nets $clock_nets] $::env(CLOCK_TREE_ARGS)]
