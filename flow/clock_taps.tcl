@@ -3,26 +3,11 @@
 # The builder balances the sinks of each tap net, not the taps, and a tap
 # whose region holds shallow branches comes out early. Each tap whose
 # latest sink is more than CLOCK_TAP_BALANCE ns before the latest of all
-# taps gets the next smaller cell of its family, kept only while its latest
-# sink stays no later than that of the latest tap.
-
-proc smaller_master { master } {
-  if { ![regexp {^(sky130_fd_sc_hd__[a-z]+)_([0-9]+)$} [$master getName] -> family size] } {
-    return NULL
-  }
-  set best NULL
-  set best_size 0
-  foreach lib [[ord::get_db] getLibs] {
-    foreach candidate [$lib getMasters] {
-      if { [regexp "^${family}_(\[0-9\]+)\$" [$candidate getName] -> other]
-           && $other < $size && ($best == "NULL" || $other > $best_size) } {
-        set best $candidate
-        set best_size $other
-      }
-    }
-  }
-  return $best
-}
+# taps gets one more CLOCK_TAP_DELAY cell in front of its input, at most
+# CLOCK_TAP_DELAY_MOST, kept only while its latest sink stays no later
+# than that of the latest tap. The tap cell itself keeps its size: taps made
+# smaller to the same end drove their branch on clkinv_8, and left 26 pins
+# up to 0.556 ns at sign-off's slow corner, over the 0.5 ns limit.
 
 # Leaf taps: tap cells that drive no other tap cell
 proc leaf_taps { block } {
@@ -79,13 +64,6 @@ proc tap_sinks { block taps } {
   return $sinks
 }
 
-# Tap cells are dont_touch, which bars a change of master
-proc swap_tap { inst master } {
-  $inst setDoNotTouch 0
-  $inst swapMaster $master
-  $inst setDoNotTouch 1
-}
-
 proc tap_latest { sinks } {
   set latest [dict create]
   dict for {tap pins} $sinks {
@@ -99,41 +77,80 @@ proc tap_latest { sinks } {
   return $latest
 }
 
+# A delay cell between a tap and the net that feeds it
+# Tap cells are dont_touch, which bars a change to their pins' nets.
+proc add_delay { block inst master index } {
+  $inst setDoNotTouch 0
+  set input [$inst findITerm A]
+  set feed [$input getNet]
+  set delay [odb::dbInst_create $block $master "[$inst getName]_delay_$index"]
+  set net [odb::dbNet_create $block "[$inst getName]_delay_${index}_out"]
+  $net setSigType CLOCK
+  $input disconnect
+  $input connect $net
+  [$delay findITerm A] connect $feed
+  [$delay findITerm X] connect $net
+  set location [$inst getLocation]
+  $delay setLocation [lindex $location 0] [lindex $location 1]
+  $delay setPlacementStatus PLACED
+  set_dont_touch [$delay getName]
+  $inst setDoNotTouch 1
+  return $delay
+}
+
+proc remove_delay { inst delay } {
+  $inst setDoNotTouch 0
+  $delay setDoNotTouch 0
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  set feed [[$delay findITerm A] getNet]
+  $input disconnect
+  $input connect $feed
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $net
+  $inst setDoNotTouch 1
+}
+
 set block [ord::get_db_block]
+set delay_master [[ord::get_db] findMaster $::env(CLOCK_TAP_DELAY)]
 set taps [leaf_taps $block]
 set sinks [tap_sinks $block $taps]
 estimate_parasitics -placement
 set latest [tap_latest $sinks]
-for { set round 1 } { $round <= 4 } { incr round } {
-  set target [tcl::mathfunc::max {*}[dict values $latest]]
-  set swapped {}
-  dict for {tap inst} $taps {
-    if { [dict get $latest $tap] >= $target - $::env(CLOCK_TAP_BALANCE) } { continue }
-    set smaller [smaller_master [$inst getMaster]]
-    if { $smaller == "NULL" } { continue }
-    lappend swapped [list $tap $inst [$inst getMaster]]
-    swap_tap $inst $smaller
-  }
-  if { ![llength $swapped] } { break }
-  estimate_parasitics -placement
-  set latest [tap_latest $sinks]
-  set kept 0
-  foreach swap $swapped {
-    lassign $swap tap inst master
-    if { [dict get $latest $tap] > $target } {
-      swap_tap $inst $master
-    } else {
-      incr kept
+set target [tcl::mathfunc::max {*}[dict values $latest]]
+set delays [dict create]
+set open [dict keys $taps]
+for { set round 1 } { $round <= $::env(CLOCK_TAP_DELAY_MOST) } { incr round } {
+  set added {}
+  foreach tap $open {
+    if { [dict get $latest $tap] < $target - $::env(CLOCK_TAP_BALANCE) } {
+      lappend added [list $tap [add_delay $block [dict get $taps $tap] $delay_master $round]]
     }
   }
-  if { $kept < [llength $swapped] } {
+  if { ![llength $added] } { break }
+  estimate_parasitics -placement
+  set latest [tap_latest $sinks]
+  set open {}
+  set undone 0
+  foreach pair $added {
+    lassign $pair tap delay
+    if { [dict get $latest $tap] > $target } {
+      remove_delay [dict get $taps $tap] $delay
+      incr undone
+    } else {
+      dict lappend delays $tap $delay
+      lappend open $tap
+    }
+  }
+  if { $undone } {
     estimate_parasitics -placement
     set latest [tap_latest $sinks]
   }
-  utl::info FLW 1041 [format "pix_clk taps, round %d: %d of %d early taps made smaller; taps %.3f to %.3f ns." \
-    $round $kept [llength $swapped] [tcl::mathfunc::min {*}[dict values $latest]] [tcl::mathfunc::max {*}[dict values $latest]]]
-  if { !$kept } { break }
+  utl::info FLW 1041 [format "pix_clk taps, round %d: %d of %d early taps delayed; taps %.3f to %.3f ns." \
+    $round [llength $open] [llength $added] [tcl::mathfunc::min {*}[dict values $latest]] [tcl::mathfunc::max {*}[dict values $latest]]]
 }
 dict for {tap inst} $taps {
-  utl::info FLW 1042 [format "pix_clk tap %s: %s, latest sink %.3f ns." [$inst getName] [[$inst getMaster] getName] [dict get $latest $tap]]
+  set count [expr { [dict exists $delays $tap] ? [llength [dict get $delays $tap]] : 0 }]
+  utl::info FLW 1042 [format "pix_clk tap %s: %d delay cells, latest sink %.3f ns." [$inst getName] $count [dict get $latest $tap]]
 }
+detailed_placement

@@ -258,3 +258,13 @@ means the stage did not produce that figure.
      - 0
      - 491,490 um2 cells (A); B and A1 SIGNOFF PASS
      - release-1.3
+   * - 90 MHz grade, tap tree below the trunk (layout t8)
+     - after ec77449
+     - routed, filled, GDS
+     - -1.240 (global routes)
+     - -28.941 (global routes)
+     - +0.090 (ff, global routes)
+     - not read
+     - 0 router markers
+     - pix_clk 3.120 ns, skew 0.444 ns
+     - clock-tree-3
