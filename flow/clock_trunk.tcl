@@ -253,7 +253,32 @@ if { [info exists ::env(CLOCK_TAP_LEVELS)] } {
     list $x $y
   }
 
+  # Sinks of the trunk's end: gate inputs, free registers and macro pins
+  set sinks {}
+  foreach iterm [$tap_net getITerms] {
+    if { ![$iterm isInputSignal] } { continue }
+    set box [$iterm getBBox]
+    lappend sinks [list $iterm [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+  }
+
+  # Median of the sinks' coordinates inside a box, along x (index 1) or y (2)
+  proc sink_median { sinks x0 y0 x1 y1 index fallback } {
+    set values {}
+    foreach sink $sinks {
+      lassign $sink - x y
+      if { $x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1 } {
+        lappend values [lindex $sink $index]
+      }
+    }
+    if { ![llength $values] } { return $fallback }
+    lindex [lsort -real $values] [expr { [llength $values] / 2 }]
+  }
+
   # Planned points: one node a region, children at the centres of its halves
+  # With CLOCK_TAP_SPLIT = median, a region is cut at the median of its
+  # sinks and each tap stands at the median point of its half's sinks, so
+  # that the leaves carry alike numbers of sinks.
+  set median_split [expr { [info exists ::env(CLOCK_TAP_SPLIT)] && $::env(CLOCK_TAP_SPLIT) eq "median" }]
   set core_x0 [expr { [$core xMin] / double($dbu) }]
   set core_y0 [expr { [$core yMin] / double($dbu) }]
   set core_x1 [expr { [$core xMax] / double($dbu) }]
@@ -265,13 +290,23 @@ if { [info exists ::env(CLOCK_TAP_LEVELS)] } {
     foreach parent $level_nodes {
       lassign [lindex $nodes $parent] - x0 y0 x1 y1
       if { $x1 - $x0 >= $y1 - $y0 } {
-        set halves [list [list $x0 $y0 [expr { ($x0 + $x1) / 2.0 }] $y1] [list [expr { ($x0 + $x1) / 2.0 }] $y0 $x1 $y1]]
+        set cut [expr { ($x0 + $x1) / 2.0 }]
+        if { $median_split } { set cut [sink_median $sinks $x0 $y0 $x1 $y1 1 $cut] }
+        set halves [list [list $x0 $y0 $cut $y1] [list $cut $y0 $x1 $y1]]
       } else {
-        set halves [list [list $x0 $y0 $x1 [expr { ($y0 + $y1) / 2.0 }]] [list $x0 [expr { ($y0 + $y1) / 2.0 }] $x1 $y1]]
+        set cut [expr { ($y0 + $y1) / 2.0 }]
+        if { $median_split } { set cut [sink_median $sinks $x0 $y0 $x1 $y1 2 $cut] }
+        set halves [list [list $x0 $y0 $x1 $cut] [list $x0 $cut $x1 $y1]]
       }
       foreach half $halves {
         lassign $half hx0 hy0 hx1 hy1
-        lassign [off_macros [expr { ($hx0 + $hx1) / 2.0 }] [expr { ($hy0 + $hy1) / 2.0 }] $macro_boxes] x y
+        set x [expr { ($hx0 + $hx1) / 2.0 }]
+        set y [expr { ($hy0 + $hy1) / 2.0 }]
+        if { $median_split } {
+          set x [sink_median $sinks $hx0 $hy0 $hx1 $hy1 1 $x]
+          set y [sink_median $sinks $hx0 $hy0 $hx1 $hy1 2 $y]
+        }
+        lassign [off_macros $x $y $macro_boxes] x y
         lappend nodes [list $parent $hx0 $hy0 $hx1 $hy1 $x $y]
         lappend next [expr { [llength $nodes] - 1 }]
       }
@@ -291,12 +326,6 @@ if { [info exists ::env(CLOCK_TAP_LEVELS)] } {
       }
     }
     return $nearest
-  }
-  set sinks {}
-  foreach iterm [$tap_net getITerms] {
-    if { ![$iterm isInputSignal] } { continue }
-    set box [$iterm getBBox]
-    lappend sinks [list $iterm [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
   }
   set taps $level_nodes
   while { 1 } {

@@ -36,7 +36,16 @@ export CLOCK_TAP_LEAST = 50
 # the earliest tap stayed at 2.927 ns against 3.004 ns with buf_8.
 export CLOCK_TAP_BALANCE = 0.1
 export CLOCK_TAP_DELAY = sky130_fd_sc_hd__buf_8
-export CLOCK_TAP_DELAY_MOST = 3
+# Regions are cut at the median of their sinks, and each tap stands at the
+# median point of its half's sinks. With halves of the core, the released
+# netlist's leaves held 206 to 819 sinks and the busiest tap's tree set the
+# insertion delay: 3.406 ns on placement estimates and 3.480 ns routed, over
+# the 3.35 ns bound. Cut at the median, 90 to 233 sinks a tap gave 3.114 ns
+# and, routed, 3.038 ns and 0.407 ns of skew. The early taps then lie up to
+# 1 ns ahead, so a tap takes up to six delay cells: with three, the earliest
+# stayed 0.58 ns ahead and skew was 0.660 ns (run record grade90-closure).
+export CLOCK_TAP_SPLIT = median
+export CLOCK_TAP_DELAY_MOST = 6
 
 # Global and detailed routing
 # Setup repair after routing changes only the cells of failing paths, as

@@ -7,7 +7,8 @@ clock-pin slew. Laid out with revision A's clock tree, the grade's netlist
 came to 3.626 ns. This run finds where that delay sits and changes the flow
 of the grade at that cause; revision A's flow is unchanged.
 
-Every layout below is the grade's netlist (``make grade90-synth``) and
+Every layout below is the grade's netlist of commit ec77449 (patches 01 to
+06, before the synthesis derate and patch 07; ``make grade90-synth``) and
 constraints, laid out in a folder of its own with the settings shown. Routed
 figures are the project's clock check (``make check-clock`` and
 ``make clock-paths`` in the grade's folder, sign-off extraction at the slow
