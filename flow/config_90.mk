@@ -47,6 +47,16 @@ export CLOCK_TAP_DELAY = sky130_fd_sc_hd__buf_8
 export CLOCK_TAP_SPLIT = median
 export CLOCK_TAP_DELAY_MOST = 6
 
+# Spare cells
+# Revision A's plan, with the clock gates covered as registers are: a fix
+# to a gate's enable needs spares as near, and the floorplan check counts
+# gates among the registers. The grade's layout with revision A's cover
+# left one register-file gate 33.5 um and one flop 32.2 um from the nearest
+# group, over the check's 27 + 5 um; planning the near groups at 25 or
+# 26 um instead took 2.01% of the placed cell area, over the 2% bound
+# (run record grade90-closure).
+export SPARE_COVER_GATES = 1
+
 # Global and detailed routing
 # Setup repair after routing changes only the cells of failing paths, as
 # after the tree: the grade's long adder paths are split in its RTL, so

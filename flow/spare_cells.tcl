@@ -51,6 +51,17 @@ foreach cell [all_registers -cells] {
   set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
   lappend registers [list $x $y [$inst getName]]
 }
+
+# Clock gates, where SPARE_COVER_GATES is set: a fix to a gate's enable needs
+# spares as near as a register's does, and the floorplan check counts gates
+# as registers. The timer's register list leaves them out.
+if { [info exists ::env(SPARE_COVER_GATES)] && $::env(SPARE_COVER_GATES) } {
+  foreach inst [$block getInsts] {
+    if { ![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] } { continue }
+    set box [$inst getBBox]
+    lappend registers [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }] [$inst getName]]
+  }
+}
 set registers [lsort -integer -index 0 $registers]
 set registers [lsort -integer -index 1 $registers]
 if { [llength $registers] == 0 } {
