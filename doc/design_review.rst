@@ -302,6 +302,11 @@ the grade.
        and 4 of 24 layouts of release 1.3 went over 3.5 ns, with no bound
        held in the flow.
      - serious
-     - See run record grade90-clock-tree.
-     - every grade layout's insertion delay and skew in run record
-       grade90-clock-tree
+     - The builder's first splits follow where the sinks land, and it pads
+       every branch to the deepest: one netlist placed three ways came to
+       3.41 to 3.86 ns at the tree stage. The grade's tree starts with four
+       levels of clock inverters at taps cut at the median of their sinks,
+       and early taps get delay cells. Routed: 3.038 ns, skew 0.407 ns.
+     - run records clock-tree-3 (tree layouts, 3.27 to 3.38 ns over three
+       placements) and grade90-closure (every grade layout);
+       ``make grade90-check-final`` holds 3.35 ns

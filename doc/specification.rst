@@ -1379,3 +1379,44 @@ The grade adds two clock gates: u_stitch.u_quads_gate behind the seam sum's
 new stage and u_stitch.u_search.u_lanes_gate behind the lane keys. The seam
 sum's first-stage gate is named u_distances_gate (u_pairs_gate in revision
 A). Each is enabled by the stage's valid flag, as its neighbours are.
+
+Layout of the grade
+~~~~~~~~~~~~~~~~~~~
+
+The grade is laid out by revision A's flow from its own netlist, with the
+settings of flow/config_90.mk on top of revision A's. The outline, macros,
+pins, grid and straps are revision A's, so the floorplan check and the drop
+analysis's feed points are shared.
+
+Synthesis takes paths between registers 10% longer in its own estimate of
+the layout. Without that margin it met 11.111 ns by its estimate with 0.03
+to 0.16 ns to spare, built the adders of ripple cells, and the placed
+design missed by 0.6 to 1.4 ns on them (run record grade90-closure).
+
+Every SRAM's capture flops are held in a region along the face that carries
+their data-out pins, 20 um deep beyond the 10 um halo. This is the plan of
+the half-cycle read (section Budgets at 11.111 ns); with the placer free,
+model maps' port-0 flops went to the far face of their macro, and the
+repairs led their nets round the macros at the west edge.
+
+pix_clk's trunk ends at the core's centre as in revision A, but there the
+grade's tree starts with four levels of clock inverters (16 taps) in place
+of the tree builder's upper levels. Each level cuts its region at the
+median of its sinks across the longer side, and each tap stands at the
+median point of its half's sinks, moved off any macro. Each inverter stands
+at its parent's point and drives the wire to its own. Every gate input,
+free register and macro clock pin goes to its nearest tap, and the builder
+builds the tree below each tap. Taps more than 0.1 ns ahead of the latest
+get up to six buf_8 cells in front of them. Without the taps the builder's
+first splits followed the sinks and moved the insertion delay by 0.45 ns
+between placements of one netlist (run record clock-tree-3).
+
+The layout flow's own constraints leave both test pins free, as revision
+A's do, but start no setup path at them: both sign-off modes hold them
+constant, and at 11.111 ns a test pin timed from pclk left 3.1 ns under the
+crossing bound. Setup repair after routing changes only the cells of
+failing paths.
+
+The grade carries spare groups by revision A's plan (section Spare cells):
+69 full groups and 49 near groups in the register file, 1,427 cells and
+9,188.8 um2, for its 9,204 registers.
