@@ -16,6 +16,22 @@ biarritz_swi,standard_cell_power_mw,23.1769
 biarritz_swi,synth_cells,27383
 biarritz_swi,timed_endpoints,41291
 biarritz_swi,wire_length_um,2.47191e+06
+biarritz_swi_90,bench_input_stall_cycles,0
+biarritz_swi_90,bench_row_cycles,280
+biarritz_swi_90,bench_row_latency_cycles,197
+biarritz_swi_90,cell_area_um2,510237
+biarritz_swi_90,core_area_um2,5.54905e+06
+biarritz_swi_90,die_area_um2,5.64974e+06
+biarritz_swi_90,excepted_endpoints,2726
+biarritz_swi_90,exceptions,14
+biarritz_swi_90,hold_slack_ns,0.092499
+biarritz_swi_90,max_delays_ns,11.111
+biarritz_swi_90,period_ns,11.111
+biarritz_swi_90,power_mw,115.628
+biarritz_swi_90,setup_slack_ns,0.661387
+biarritz_swi_90,synth_cells,29494
+biarritz_swi_90,timed_endpoints,42990
+biarritz_swi_90,wire_length_um,2.56216e+06
 biarritz_swi_reva1,bench_input_stall_cycles,0
 biarritz_swi_reva1,bench_row_cycles,280
 biarritz_swi_reva1,bench_row_latency_cycles,196
