@@ -292,6 +292,59 @@ slow corner included (run release-1.3).
 Revision B keeps revision A's behaviour in this release: a clear that
 meets an increment leaves zero.
 
+90 MHz grade
+------------
+
+The 90 MHz grade is placed, powered and tested as revision A is: same
+outline, macros, pins and pin order, grid, met5 straps, scan ports and
+chains of the same kinds, and the crossbar's budgets in ns. It differs in
+what follows. Its sign-off level is biarritz_swi_90 and its hand-off
+folder build/handoff/grade90; ``make grade90-layout`` builds it.
+
+Behaviour. The grade carries revision A1's counter change: a write that
+clears an RC counter in the cycle of an increment leaves the increment.
+The tracker takes one more cycle to update after a row's last beat, so the
+first remap read of a row comes 8 cycles after its last beat rather than 7,
+and a row leaves on m_row one cycle later: the testbench's row latency
+(bench_row_latency_cycles) is 197 cycles, against 196 in revision A. The stitcher's offset search ends one cycle later at each band
+end. The line period (280 cycles), throughput and every register are
+revision A's. A view's load request that meets a row end takes effect one
+cycle later, which software can't tell, since its writes cross into pix_clk
+at no fixed cycle.
+
+Timing. pix_clk's period is 11.111 ns, and the crossing and reset bounds
+are 11.111 ns in both modes. The grade's SDCs are revision A's with those
+numbers (constraints/grade90). Its sign-off figures, both modes at each
+corner (release run release-1.4):
+
+======  =============  ===================  =====================
+Mode    Corner         Worst setup slack    Worst hold slack
+======  =============  ===================  =====================
+func    ss_100C_1v60   0.661 ns             0.320 ns
+func    tt_025C_1v80   3.456 ns             0.158 ns
+func    ff_n40C_1v95   4.212 ns             0.092 ns
+shift   ss_100C_1v60   5.702 ns             0.395 ns
+shift   tt_025C_1v80   8.365 ns             0.208 ns
+shift   ff_n40C_1v95   9.332 ns             0.098 ns
+======  =============  ===================  =====================
+
+The grade's pix_clk tree starts with 16 taps of clock inverters below the
+trunk's end, so its latencies differ from revision A's: at the slow corner
+the mean register arrival is 2.833 ns, the insertion delay 2.956 ns and the
+skew 0.328 ns over 9,085 clock pins (1.609 ns and 1.088 ns of mean arrival
+at the typical and fast corners). pclk reaches its registers 0.737 ns
+after its pin at the slow corner. The timing views (Liberty of each corner,
+written in a session of its own) hold these latencies.
+
+Power. 115.6 mW on the workload at the typical corner, 30.3 mW of it in
+standard cells, with the macros taken at 4.8 mW per 256x32 and 6.0 mW per
+512x32 (90/75 of revision A's figures). The static drop is 0.25% on VPWR
+(4.57 mV) and 0.21% on VGND (3.76 mV).
+
+Spare cells. 70 full and 50 near groups, 1,450 cells and 9,334 um2 (1.83%
+of the cell area). The plan is revision A's, with the clock gates covered
+as registers are.
+
 Estimates
 ---------
 

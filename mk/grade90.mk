@@ -175,3 +175,10 @@ grade90-classes-routed: $(GRADE90_RTL_FILES)
 	  $(OPENROAD_EXE) -threads $(NUM_CORES) -exit scripts/path_classes.tcl > $(GRADE90_FLOW)/classes_routed.log 2>&1 \
 	  || { tail -5 $(GRADE90_FLOW)/classes_routed.log; exit 1; }
 	cat $(GRADE90_FLOW)/reports/classes_routed.txt
+
+# Picture of the grade's routed layout
+picture_def_routed_grade90 = $(GRADE90_RESULTS)/6_final.def
+doc/images/routed_grade90.png: $(GRADE90_RESULTS)/6_final.def flow/picture.tcl
+
+.PHONY: grade90-picture
+grade90-picture: doc/images/routed_grade90.png

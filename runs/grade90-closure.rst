@@ -129,3 +129,53 @@ too (SPARE_COVER_GATES, off in revision A) and the near reach at 27 um, the
 placement passes: 70 full and 50 near groups, 1,450 cells, 9,334 um2 (1.99%
 of the placed cell area), farthest register-file register 27.9 um from a
 group. These four placements were judged at the floorplan check only.
+
+Released layout
+---------------
+
+r8 is r7 with the spare groups covering the clock gates (commit 2d4dc39 and
+its flow). Its final DEF has sha256 dff4834b9ae0...; ``make grade90-layout``
+rebuilt r7 bit for bit in two folders before. Sign-off
+(``signoff run signoff/biarritz_swi_90.toml``, both modes, three corners):
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        4 of 4 items passed
+   SIGNOFF PASS biarritz_swi_90: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+==================================  ============================================
+Figure                              r8
+==================================  ============================================
+Setup, func, ss                     +0.661 ns (u_compare limit_low, 8.57 ns)
+Hold, ff                            +0.092 ns (APB reset synchronizer)
+pix_clk insertion and skew, ss      2.956 ns and 0.328 ns (project's check)
+Clock-pin slew, tt                  120 ps
+Setup repair after routing          76 + 3 cells new or resized, for slew;
+                                    the router's extraction read +0.661 ns
+                                    before it, over the 0.35 ns margin
+Placed cells                        40,705 (1,450 spare)
+Cell area                           510,237 um2 (9,334 um2 spare, 1.83%)
+Power on the workload, tt           115.63 mW, 30.34 mW in standard cells
+IR drop                             0.254% (4.57 mV), worst rail
+Mutants, coverage                   29 of 30, 20 of 20; 100% lines, 99.9% branches
+==================================  ============================================
+
+The worst paths by class after routing (scripts/path_classes.tcl on the
+hand-off extraction): comparator limit +0.660 ns, stitcher search lanes
++0.779 ns, tracker hits +0.811 ns, remap lanes +0.940 ns, clusterer gate
+enables +1.734 ns, tracker loop +1.809 ns, stream inputs +1.539 ns, stream
+outputs +3.098 ns, SRAM reads +3.366 ns, crossings +8.84 ns and more.
+
+The mutant that survives is u_stitch.u_search.lane_key_q[41] stuck at 0,
+bit 2 of lane 1's band total in patch 07's new register. It changes a
+search key by 4 when that bit is set, which decides the offset only when
+two candidates lie that close; the locked testbench has no such band. It
+is listed as a weakness of the locked testbench and was not answered with a
+test, since the testbench may not change in this release.

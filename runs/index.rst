@@ -268,3 +268,43 @@ means the stage did not produce that figure.
      - 0 router markers
      - pix_clk 3.120 ns, skew 0.444 ns
      - clock-tree-3
+   * - 90 MHz grade trial, revision A1's RTL at 11.111 ns
+     - 244978c
+     - clock tree
+     - -0.935 (after the tree)
+     - -19.9 (after the tree)
+     - +0.205
+     - --
+     - --
+     - 28,731 cells synthesized
+     - grade90-trial
+   * - 90 MHz grade, patches 01 to 07 with the synthesis derate (r3)
+     - f8bf462
+     - clock tree
+     - +0.037 (after the tree)
+     - 0
+     - --
+     - --
+     - --
+     - 29,503 cells synthesized
+     - grade90-closure
+   * - 90 MHz grade, capture flops free (r4), buffer chains round the maps
+     - f8bf462 and 269a28c's constraints
+     - routed, filled, GDS
+     - -7.195
+     - --
+     - --
+     - 1.6% of the die over capacity on global routes
+     - 0 router markers
+     - --
+     - grade90-closure
+   * - 90 MHz grade, released layout (r8)
+     - 2d4dc39
+     - routed, filled, GDS, sign-off
+     - +0.661
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 510,237 um2 cells; SIGNOFF PASS; pix_clk 2.956 ns, skew 0.328 ns
+     - grade90-closure
