@@ -113,6 +113,21 @@ taps of 90 to 233 sinks and took 0.29 ns off, but the earliest tap was then
 1 ns ahead, and three delay cells left it 0.58 ns short. With up to six
 (r7) skew fell to 0.406 ns. r7 is the grade's setting (commit fd9249c).
 
+The released tree (r8, below) was placed again at densities of 0.5 and 0.6
+in place of 0.55, with every other setting as released, and measured at
+the tree stage only:
+
+=======  ==========================  ===========================
+Density  Tree stage (ns)             Routed (ns)
+=======  ==========================  ===========================
+0.50     3.090 / 0.334               not routed
+0.55     3.103 / 0.391 (r8)          2.956 / 0.328 (r8)
+0.60     3.215 / 0.427               not routed
+=======  ==========================  ===========================
+
+The three placements spread by 0.125 ns, against 0.451 ns for revision A's
+tree on the grade's netlist (run record clock-tree-3).
+
 Spare groups
 ------------
 
