@@ -131,8 +131,8 @@ Address       Name               Access  Reset         Fields
 ============  =================  ======  ============  ==========================================================
 
 RC registers are read-only, and any write to one clears it (the write data
-is ignored and PSLVERR stays low). In revision A1 a write that meets an
-increment of the same counter leaves the increment instead (see Where
+is ignored and PSLVERR stays low). In revision A1 and the 90 MHz grade a
+write that meets an increment of the same counter leaves the increment instead (see Where
 requests meet). A write of VIEWv_INIT also arms the load
 of view v's tracker state at the next good row end. STITCH_STATE's reset value
 is zero; the first row stitched after a reset or frame end loads
@@ -178,3 +178,7 @@ APB access and presetn                      The access is cut; its write may or 
 Pixel beat in the first cycle after         Accepted: s_pix_tready rises with the end of reset, and a beat with
 pix_rst_n ends                              s_pix_tuser starts a frame at once.
 ==========================================  ==========================================================================
+
+The 90 MHz grade has revision A1's outcome in every case. Its tracker takes
+a row end one cycle after revision A does, which the free order above
+allows.
