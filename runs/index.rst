@@ -308,3 +308,13 @@ means the stage did not produce that figure.
      - 0
      - 510,237 um2 cells; SIGNOFF PASS; pix_clk 2.956 ns, skew 0.328 ns
      - grade90-closure
+   * - release 1.4, make signoff from a clean checkout, three revisions and the grade
+     - 2d4dc39
+     - routed, filled, GDS, views
+     - +0.393 (A), +0.661 (grade)
+     - 0
+     - +0.088 (A), +0.092 (grade)
+     - 0
+     - 0
+     - B, A1 and the grade SIGNOFF PASS; A open on two goals
+     - release-1.4
