@@ -104,6 +104,7 @@ module swi_tb;
   swi_pix_in_model pix_model;
   swi_tracker_model tracker;
   swi_stitch_model stitch;
+  swi_stitch_model band_sums;
   swi_def_scoreboard def_board;
   swi_scene scene;
   swi_row_event pending[$];
@@ -299,8 +300,10 @@ module swi_tb;
 
   function automatic void pass_event(swi_row_event item);
     case (item.kind)
-      EVENT_BAND_END:
+      EVENT_BAND_END: begin
+        band_sums.copy_from(stitch);
         stitch.band_end();
+      end
       EVENT_FRAME_END: begin
         stitch.frame_end();
         log_frame_end(item);
@@ -2255,8 +2258,35 @@ module swi_tb;
     check_state(when);
   endtask
 
+  // Whether bit 2 of one total decides a band's offsets. The search tries d20 = -7, -1 and 5 in one of its six
+  // lanes, so this wants a total of one of those at most 3 above the least total, with bit 2 set in the first
+  // and clear in the second.
+  function automatic bit bit_2_decides(swi_stitch_model sums);
+    int least;
+    int total;
+    int d12;
+    bit found;
+    least = -1;
+    found = 1'b0;
+    for (int pass = 0; pass < 2; pass++)
+      for (int d01 = -OFFSET_MAX; d01 <= OFFSET_MAX; d01++)
+        for (int d20 = -OFFSET_MAX; d20 <= OFFSET_MAX; d20++) begin
+          d12 = -(d01 + d20);
+          if (d12 < -OFFSET_MAX || d12 > OFFSET_MAX)
+            continue;
+          total = sums.accumulator[0][d01 + OFFSET_MAX] + sums.accumulator[1][d12 + OFFSET_MAX] +
+                  sums.accumulator[2][d20 + OFFSET_MAX];
+          if (pass == 0 && (least < 0 || total < least))
+            least = total;
+          if (pass == 1 && (d20 + OFFSET_MAX) % 6 == 1 && total > least && total - least <= 3 && total[2] &&
+              !least[2])
+            found = 1'b1;
+        end
+    return found;
+  endfunction
+
   // Seam offsets: a rotated and stretched view, defaults at the extremes, offsets of 8, bands that add no row,
-  // and seams whose totals tie
+  // seams whose totals tie, and totals that differ by less than 4
   task automatic test_stitch();
     swi_stitch_model last_row_alone;
     scene.views[1].texture_shift = 3.0;
@@ -2353,6 +2383,24 @@ module swi_tb;
       fail("the last row of the band alone gives the band's offsets, so the sums over the band are not exercised");
     send_frame(4, 2, 96);
     settle_and_check("rows after the band whose last row differs");
+
+    // Flat views from INIT again, with marks on view 1 from the last row of a band on. The band's sums give
+    // d01 = -2 a total of 3 and every d01 from -1 up a total of 4. The rows after the band carry the marks, so
+    // m_row shows the offsets as well as STITCH_STATE.
+    for (int v = 0; v < VIEWS; v++)
+      reg_write(ADDR_VIEW_INIT + 4 * v, regs.read_config(ADDR_VIEW_INIT + 4 * v));
+    foreach (scene.views[v])
+      scene.views[v].flat = 1'b1;
+    scene.noise = 0;
+    send_frame(5, 15);
+    scene.mark_pixel = '{374, 385};
+    scene.mark_value = '{30, 28};
+    send_frame(5, 3, 15);
+    settle_and_check("totals 3 and 4");
+    info($sformatf("offsets of the band with totals 3 and 4: d01 %0d d12 %0d d20 %0d", stitch.d01, stitch.d12,
+                   stitch.d20));
+    if (!bit_2_decides(band_sums))
+      fail("the band's least totals are 4 or more apart, so bit 2 of a total does not decide the offsets");
   endtask
 
   initial begin
@@ -2386,6 +2434,7 @@ module swi_tb;
     pix_model = new();
     tracker = new();
     stitch = new();
+    band_sums = new();
     def_board = new();
     scene = new();
     epoch = new();
