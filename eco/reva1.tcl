@@ -1,10 +1,10 @@
-# Revision A1: the counter change from spare cells, on a copy of revision A's
-# routed database, with no cell added, moved or resized and the upper masks
-# held
+# The counter change of revisions A1 and B1 from spare cells, on a copy of
+# revision A's or revision B's routed database, with no cell added, moved or
+# resized and the upper masks held
 
 proc setting { name } {
   if { ![info exists ::env($name)] || $::env($name) == "" } {
-    error "revision A1: $name is not set"
+    error "counter ECO: $name is not set"
   }
   return $::env($name)
 }
@@ -20,6 +20,7 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set reports [setting REVA1_REPORTS]
 set held_layers [setting REVA1_HELD_LAYERS]
+set revision [setting REVA1_REVISION]
 file mkdir $reports
 
 # Names as the cone script writes them, without DEF escapes
@@ -29,6 +30,37 @@ set instances {}
 foreach inst [$block getInsts] { dict set instances [plain [$inst getName]] $inst }
 set nets {}
 foreach net [$block getNets] { dict set nets [plain [$net getName]] $net }
+
+# Base
+# Revision B's layout holds its ECO's revb_ cells and has m_def_tvalid in
+# the south half of the east edge; revision A's has neither. A start that
+# does not match the named base is refused before any edit.
+set base [setting REVA1_BASE]
+set base_cells [llength [lsearch -all -glob [dict keys $instances] revb_*]]
+set pin_box [[lindex [[$block findBTerm m_def_tvalid] getBPins] 0] getBBox]
+set die [$block getDieArea]
+set pin_south [expr { [$pin_box yMin] < ([$die yMin] + [$die yMax]) / 2 }]
+set base_found [expr { $base_cells > 0 && $pin_south ? "revB" : $base_cells == 0 && !$pin_south ? "revA" : "neither" }]
+utl::info FLW 1215 "Revision $::revision: start has $base_cells revb_ cells and m_def_tvalid in the [expr { $pin_south ? "south" : "north" }]\
+  half of the east edge ($base_found); the base is $base."
+if { $base ni { revA revB } || $base_found != $base } {
+  utl::error FLW 1216 "Revision $::revision: the start is not the layout of $base."
+}
+
+# Plan
+# Outside the spares, only a flop's D pin may take another net.
+set outside {}
+set plan [open [setting REVA1_PLAN]]
+foreach line [split [read $plan] \n] {
+  if { [string match "#*" $line] || [string trim $line] == "" } { continue }
+  lassign $line instance pin name
+  if { [string match spare_* $instance] || ![dict exists $instances $instance] } { continue }
+  if { $pin != "D" || ![[[dict get $instances $instance] getMaster] isSequential] } { lappend outside "$instance/$pin" }
+}
+close $plan
+if { [llength $outside] } {
+  utl::error FLW 1217 "Revision $::revision: the plan changes pins of cells outside the spares: [lrange $outside 0 9]"
+}
 
 proc any_held { layers } {
   foreach layer $layers {
@@ -120,6 +152,20 @@ proc read_timing { name } {
     [worst_slack -min -corner fast] [total_negative_slack -min -corner fast]
 }
 
+# Pins of the cells outside the spares, each with its net
+proc fixed_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match spare_* [$inst getName]] } { continue }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      dict set pins [list [$inst getName] [[$iterm getMTerm] getName]] [expr { $net == "NULL" ? "" : [$net getName] }]
+    }
+  }
+  return $pins
+}
+
+set start_pins [fixed_pins]
 set start_faults [eco_wiring_faults]
 set start_cells [cell_places]
 set start_wires [all_wires 0]
@@ -141,10 +187,10 @@ set spares_used {}
 
 proc put_pin { instance pin name } {
   global block instances nets lost gained made
-  if { ![dict exists $instances $instance] } { error "revision A1: no instance $instance" }
+  if { ![dict exists $instances $instance] } { error "Revision $::revision: no instance $instance" }
   set inst [dict get $instances $instance]
   set iterm [$inst findITerm $pin]
-  if { $iterm == "NULL" } { error "revision A1: $instance has no pin $pin" }
+  if { $iterm == "NULL" } { error "Revision $::revision: $instance has no pin $pin" }
   if { [dict exists $nets $name] } {
     set net [dict get $nets $name]
   } else {
@@ -179,6 +225,19 @@ foreach line [split [read $plan] \n] {
   }
 }
 close $plan
+
+# Pins outside the spares that took another net, but the flops' D pins
+proc moved_pins {} {
+  global start_pins
+  set moved {}
+  dict for { pin net } [fixed_pins] {
+    if { [dict get $start_pins $pin] == $net } { continue }
+    lassign $pin name mterm
+    set inst [[ord::get_db_block] findInst $name]
+    if { $mterm != "D" || ![[$inst getMaster] isSequential] } { lappend moved [join $pin /] }
+  }
+  return $moved
+}
 
 # Nets that keep their wires: those that only gained pins and are not new
 proc kept_nets {} {
@@ -341,7 +400,7 @@ proc bar_held_cuts {} {
         lappend barriers [odb::dbObstruction_create $block $layer $x1 $y $x2 [$die yMax]]
       }
     }
-    utl::info FLW 1201 "Revision A1: $name barred but at [llength $windows] cuts of kept nets."
+    utl::info FLW 1201 "Revision $::revision: $name barred but at [llength $windows] cuts of kept nets."
   }
 }
 
@@ -431,7 +490,7 @@ for { set round 2 } { $round <= [setting REVA1_ANTENNA_ROUNDS] + 1 } { incr roun
     if { [llength $pins] } { lappend breaking $net $pins }
   }
   if { ![llength $breaking] } { break }
-  utl::info FLW 1202 "Revision A1: antenna violations at [join [dict values $breaking]]."
+  utl::info FLW 1202 "Revision $::revision: antenna violations at [join [dict values $breaking]]."
   global_route -start_incremental
   foreach { net pins } $breaking {
     foreach pin $pins {
@@ -444,7 +503,7 @@ for { set round 2 } { $round <= [setting REVA1_ANTENNA_ROUNDS] + 1 } { incr roun
         if { $distance <= $reach && ($best == "" || $distance < [lindex $best 0]) } { set best [list $distance $diode] }
       }
       if { $best == "" } {
-        utl::error FLW 1203 "Revision A1: no free spare diode within [setting REVA1_DIODE_REACH] um of $pin."
+        utl::error FLW 1203 "Revision $::revision: no free spare diode within [setting REVA1_DIODE_REACH] um of $pin."
       }
       set diode [lindex $best 1]
       put_pin [plain [$diode getName]] DIODE [plain [$net getName]]
@@ -456,10 +515,15 @@ for { set round 2 } { $round <= [setting REVA1_ANTENNA_ROUNDS] + 1 } { incr roun
 }
 eco_net_layers_reset [lmap net [rerouted_nets] { $net getName }]
 if { [check_antennas -report_file $reports/antennas.txt] } {
-  utl::error FLW 1204 "Revision A1: antenna violations are left; see $reports/antennas.txt"
+  utl::error FLW 1204 "Revision $::revision: antenna violations are left; see $reports/antennas.txt"
 }
 
 # Checks against the start
+set moved [moved_pins]
+if { [llength $moved] } {
+  utl::error FLW 1218 "Revision $::revision: pins of cells outside the spares changed: [lrange $moved 0 9]"
+}
+
 # No cell may differ in master, place or orientation; no net that the edit
 # left alone may have another wire; no net may have other shapes on the held
 # layers.
@@ -495,14 +559,14 @@ foreach name [lsort -unique [concat [dict keys $start_held] [dict keys $end_held
 file delete $reports/drc.rpt
 drt::check_drc -output_file $reports/drc.rpt
 if { ![file exists $reports/drc.rpt] } {
-  utl::error FLW 1211 "Revision A1: the router's check wrote no report."
+  utl::error FLW 1211 "Revision $::revision: the router's check wrote no report."
 }
 set stream [open $reports/drc.rpt]
 set text [read $stream]
 close $stream
 set markers [regexp -all -line {^\s*violation type} $text]
 if { $markers == 0 && [string trim $text] != "" } {
-  utl::error FLW 1213 "Revision A1: $reports/drc.rpt holds no marker that this script can read."
+  utl::error FLW 1213 "Revision $::revision: $reports/drc.rpt holds no marker that this script can read."
 }
 
 set end_faults [eco_wiring_faults]
@@ -572,29 +636,29 @@ foreach { name figures } [list start $start_timing end $end_timing] {
 }
 close $stream
 
-utl::info FLW 1205 "Revision A1: [llength $spares_used] spares used, [llength $made] nets made,\
+utl::info FLW 1205 "Revision $::revision: [llength $spares_used] spares used, [llength $made] nets made,\
   [llength $rerouted] nets rerouted, [llength $held_changed] with other held shapes, [llength $cells_changed] cells changed,\
   $markers router markers."
 if { [llength $limit_misses] } {
-  utl::warn FLW 1214 "Revision A1: [llength $limit_misses] pins on touched nets miss their slew or load limit at\
+  utl::warn FLW 1214 "Revision $::revision: [llength $limit_misses] pins on touched nets miss their slew or load limit at\
     the slow corner; see $reports/eco.txt"
 }
-utl::info FLW 1206 [format "Revision A1: setup %.3f ns before, %.3f after; hold %.3f ns before, %.3f after." \
+utl::info FLW 1206 [format "Revision $::revision: setup %.3f ns before, %.3f after; hold %.3f ns before, %.3f after." \
   [lindex $start_timing 0] [lindex $end_timing 0] [lindex $start_timing 2] [lindex $end_timing 2]]
 if { [llength $cells_changed] } {
-  utl::error FLW 1207 "Revision A1: cells changed: [lrange $cells_changed 0 9]"
+  utl::error FLW 1207 "Revision $::revision: cells changed: [lrange $cells_changed 0 9]"
 }
 if { [llength $strays] } {
-  utl::error FLW 1208 "Revision A1: nets that the edit did not touch were rerouted: [lrange $strays 0 9]"
+  utl::error FLW 1208 "Revision $::revision: nets that the edit did not touch were rerouted: [lrange $strays 0 9]"
 }
 if { [llength $held_changed] } {
-  utl::error FLW 1209 "Revision A1: shapes on $held_layers changed on [lrange $held_changed 0 9]"
+  utl::error FLW 1209 "Revision $::revision: shapes on $held_layers changed on [lrange $held_changed 0 9]"
 }
 if { $end_faults > $start_faults } {
-  utl::error FLW 1212 "Revision A1: wiring faults rose from $start_faults to $end_faults."
+  utl::error FLW 1212 "Revision $::revision: wiring faults rose from $start_faults to $end_faults."
 }
 if { $markers != 0 } {
-  utl::error FLW 1210 "Revision A1: the router's check leaves $markers markers; see $reports/drc.rpt"
+  utl::error FLW 1210 "Revision $::revision: the router's check leaves $markers markers; see $reports/drc.rpt"
 }
 
 # Results

@@ -12,6 +12,9 @@ REVA1_ECO_RESULTS := $(REVA1_ECO)/results
 REVA1_ECO_REPORTS := $(REVA1_ECO)/reports
 REVA1_ECO_STAMPS := $(REVA1_ECO)/stamps
 REVA1_FROM ?= $(RESULTS)
+REVA1_BASE ?= revA
+REVA1_REVISION ?= A1
+REVA1_ECO_SDC ?= constraints/func.sdc
 REVA1_THREADS := 4
 REVA1_SIGNOFF_CORES ?= $(NUM_CORES)
 
@@ -29,7 +32,7 @@ REVA1_CONE_ARGS := --hold scan_en=0 --prefix reva1 --radius $(REVA1_RADIUS) --he
 REVA1_SETTINGS := REVA1_SLOW_LIBS="$(REVA1_SLOW_LIBS)" REVA1_FAST_LIBS="$(REVA1_FAST_LIBS)" \
   REVA1_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl REVA1_ROUTE_HOOKS=tools/eco_route.tcl \
   REVA1_RULES_SLOW=$(RC_RULES).max.calibre REVA1_RULES_FAST=$(RC_RULES).min.calibre \
-  REVA1_SDC=constraints/func.sdc REVA1_HELD_LAYERS="$(REVA1_HELD_LAYERS)" REVA1_ECO_LAYERS=met1-met3 \
+  REVA1_SDC=$(REVA1_ECO_SDC) REVA1_BASE=$(REVA1_BASE) REVA1_REVISION=$(REVA1_REVISION) REVA1_HELD_LAYERS="$(REVA1_HELD_LAYERS)" REVA1_ECO_LAYERS=met1-met3 \
   REVA1_CUT_WINDOW=0.35 REVA1_ACCESS_MARGIN=0.5 REVA1_ACCESS_LAYERS="li1 mcon met1" \
   REVA1_ANTENNA_ROUNDS=3 REVA1_DIODE_REACH=50
 
@@ -46,7 +49,7 @@ $(REVA1_START)/6_final.odb $(REVA1_START)/6_final.def $(REVA1_START)/6_final.v &
 	  || { echo "revision A1: $(REVA1_FROM)/6_final.def has no spare cells"; exit 1; }
 
 # The ECO runs again when the content of its inputs changes
-REVA1_SDC_FILES = $(wildcard constraints/*.sdc) $(SIGNOFF_HOME)/sdc.tcl
+REVA1_SDC_FILES = $(wildcard constraints/*.sdc constraints/revb/*.sdc) $(SIGNOFF_HOME)/sdc.tcl
 REVA1_ECO_INPUTS = $(REVA1_START)/6_final.odb $(REVA1_START)/6_final.def $(REVA1_SYNTH_NETLIST) \
   scripts/eco_cone.py eco/reva1.tcl tools/eco_route.tcl $(REVA1_SDC_FILES) $(KIT_FILES)
 
@@ -90,8 +93,13 @@ $(REVA1_ECO_RESULTS)/6_final.gds: $(REVA1_ECO_RESULTS)/6_final.def scripts/gds_p
 	mv $(REVA1_GDS_DIR)/6_final_pins.gds $@
 	rm -f $(REVA1_GDS_DIR)/6_final.gds $(REVA1_GDS_DIR)/6_1_merged.gds
 
+# pix_clk at the slow corner on the routed result, in the ECO's folder, on
+# the hand-off extraction of its revision
+REVA1_HANDOFF_REV ?= revA1
+$(eval $(call clock_stage,$(REVA1_ECO),routed,$(REVA1_ECO_RESULTS)/6_final.def,$(HANDOFF)/$(REVA1_HANDOFF_REV)/biarritz_swi_ss_100C_1v60.spef,$(REVA1_ECO_SDC)))
+
 .PHONY: reva1 reva1-signoff reva1-eco-fails
-reva1: $(REVA1_ECO_RESULTS)/6_final.gds
+reva1: $(REVA1_ECO_RESULTS)/6_final.gds $(REVA1_ECO)/clock/routed.pass
 	@sed -n '/^Spare cells used/,/^Nets made/p' $(REVA1_ECO_REPORTS)/eco.txt | sed '$$d'
 	@grep -h '^Nets rerouted:\|^Nets with other\|^Cells added\|^Slew and load\|^Router markers\|^Wiring' \
 	  $(REVA1_ECO_REPORTS)/eco.txt
@@ -102,27 +110,46 @@ reva1-signoff: reva1 $(REVA1_RTL_FILES) $(REVA1_SYNTH_NETLIST)
 	signoff run signoff/biarritz_swi_reva1.toml -j $(REVA1_SIGNOFF_CORES) -D reva=$(REVA1_START) --out $(REVA1)/signoff
 
 # The ECO's own checks must fail on what it must not do: the cone script on
-# the netlist of revision A's layout itself, where no register changes, and
-# the ECO routed without holding the other nets and the cuts
+# the netlist of the base layout itself, where no register changes; the ECO
+# on the other revision's layout; a plan that also rewires a gate outside the
+# spares; and the ECO routed without holding the other nets and the cuts.
+# Revision B1's rules run the same cases on revision B's layout.
 REVA1_FAILS := $(REVA1)/eco-fails
+REVA1_OTHER_FROM := $(if $(filter revA,$(REVA1_BASE)),$(REVB_RESULTS),$(RESULTS))
+REVA1_FAIL_RUN = $(REVA1_SETTINGS) REVA1_PLAN=$(REVA1_ECO_REPORTS)/plan.txt REVA1_HOLD=1 \
+  REVA1_START=$(REVA1_START)/6_final.odb REVA1_RESULTS=$(REVA1_FAILS)/results REVA1_REPORTS=$(REVA1_FAILS)/reports
 
-reva1-eco-fails: $(REVA1_ECO_RESULTS)/6_final.def
+reva1-eco-fails: $(REVA1_ECO_RESULTS)/6_final.def | $(REVA1_OTHER_FROM)/6_final.odb
 	rm -rf $(REVA1_FAILS)
 	mkdir -p $(REVA1_FAILS)
 	if python3 scripts/eco_cone.py --def $(REVA1_START)/6_final.def --netlist $(REVA1_START)/6_final.v \
 	    $(addprefix --liberty ,$(REVA1_SLOW_LIBS)) $(REVA1_CONE_ARGS) \
 	    --report $(REVA1_FAILS)/cone.txt --plan $(REVA1_FAILS)/plan.txt > $(REVA1_FAILS)/cone.log 2>&1; then \
-	  tail -5 $(REVA1_FAILS)/cone.log; echo "The cone script found a change in the netlist of revision A's layout."; exit 1; \
+	  tail -5 $(REVA1_FAILS)/cone.log; echo "The cone script found a change in the netlist of the $(REVA1_BASE) layout."; exit 1; \
 	fi
 	grep '^ERROR no register has a new next state' $(REVA1_FAILS)/cone.txt
-	if $(REVA1_SETTINGS) REVA1_HOLD=0 REVA1_START=$(REVA1_START)/6_final.odb REVA1_PLAN=$(REVA1_ECO_REPORTS)/plan.txt \
-	    REVA1_RESULTS=$(REVA1_FAILS)/results REVA1_REPORTS=$(REVA1_FAILS)/reports \
-	    $(OPENROAD_EXE) -threads $(REVA1_THREADS) -exit eco/reva1.tcl > $(REVA1_FAILS)/eco.log 2>&1; then \
+	if $(REVA1_FAIL_RUN) REVA1_START=$(REVA1_OTHER_FROM)/6_final.odb \
+	    $(OPENROAD_EXE) -threads $(REVA1_THREADS) -exit eco/reva1.tcl > $(REVA1_FAILS)/base.log 2>&1; then \
+	  echo "The ECO of revision $(REVA1_REVISION) passed on $(REVA1_OTHER_FROM)."; exit 1; \
+	fi
+	grep -h 'FLW-1216' $(REVA1_FAILS)/base.log
+	gate=$$(awk '/^COMPONENTS/ { on = 1 } on && $$1 == "-" && $$3 == "sky130_fd_sc_hd__nand2_1" && $$2 !~ /^spare_/ \
+	  { print $$2; exit }' $(REVA1_START)/6_final.def); \
+	test -n "$$gate"; \
+	{ cat $(REVA1_ECO_REPORTS)/plan.txt; echo "$$gate A reva1_outside"; } > $(REVA1_FAILS)/outside_plan.txt; \
+	if $(REVA1_FAIL_RUN) REVA1_PLAN=$(REVA1_FAILS)/outside_plan.txt \
+	    $(OPENROAD_EXE) -threads $(REVA1_THREADS) -exit eco/reva1.tcl > $(REVA1_FAILS)/outside.log 2>&1; then \
+	  echo "The ECO of revision $(REVA1_REVISION) passed a plan that rewires $$gate."; exit 1; \
+	fi; \
+	grep -h "FLW-1217.*$$gate/A" $(REVA1_FAILS)/outside.log
+	if $(REVA1_FAIL_RUN) REVA1_HOLD=0 $(OPENROAD_EXE) -threads $(REVA1_THREADS) -exit eco/reva1.tcl \
+	    > $(REVA1_FAILS)/eco.log 2>&1; then \
 	  grep -h 'FLW-120[56]' $(REVA1_FAILS)/eco.log; echo "The ECO passed a route that held nothing."; exit 1; \
 	fi
 	grep -h 'FLW-1208\|FLW-1209' $(REVA1_FAILS)/eco.log
 	rm -rf $(REVA1_FAILS)/results
-	@echo "The cone script failed on revision A's own netlist and the ECO on an unheld route, as they must."
+	@echo "Revision $(REVA1_REVISION): the cone script failed on the base's own netlist, and the ECO on the other base,"
+	@echo "on a gate outside the spares and on an unheld route, as they must."
 
 # Scan shift simulation of revision A1's netlist, as of revision A's, with
 # its failing cases: the ECO leaves the scan chains of revision A's layout
