@@ -88,10 +88,13 @@ grade90-design: design.json
 	fi
 	@echo "$(GRADE90_DESIGN) matches design.json with the RTL of $(GRADE90_RTL) at $(GRADE90_PERIOD) ns."
 
-# Layout: the project's stages and checks in the grade's own folders
+# Layout: the project's stages and checks in the grade's own folders, with
+# the grade's constraints and its tighter bound on pix_clk's insertion delay
+GRADE90_MAX_INSERTION := 3.35
 GRADE90_MAKE = $(MAKE) --no-print-directory FLOW=$(GRADE90_FLOW) HANDOFF=$(GRADE90)/handoff \
   FLOW_NETLIST=$(GRADE90_SYNTH_NETLIST) FLOW_SDC=$(GRADE90_SDC)/flow.sdc FLOW_CONFIG=flow/config_90.mk \
-  SIGNOFF_CONFIG=$(GRADE90_CONFIG) SIGNOFF_OUT=$(GRADE90)/signoff
+  SIGNOFF_CONFIG=$(GRADE90_CONFIG) SIGNOFF_OUT=$(GRADE90)/signoff \
+  CLOCK_MAX_INSERTION=$(GRADE90_MAX_INSERTION) CLOCK_CHECK_SDC_FILE=$(GRADE90_SDC)/func.sdc
 
 grade90-%: $(GRADE90_RTL_FILES)
 	$(GRADE90_MAKE) $*
@@ -126,7 +129,7 @@ grade90-function: grade90-design $(GRADE90_RTL_FILES)
 # Each runs in the grade's own folders, with its constraints, its RTL for
 # the four-state reset simulation, and its tighter bound of 3.35 ns on
 # pix_clk's insertion delay.
-GRADE90_CHECKS = $(GRADE90_MAKE) CLOCK_MAX_INSERTION=3.35 CLOCK_CHECK_SDC_FILE=$(GRADE90_SDC)/func.sdc \
+GRADE90_CHECKS = $(GRADE90_MAKE) \
   SCAN_SIM=$(GRADE90)/scan-sim FINAL_NETLIST=$(GRADE90)/scan-sim/6_final.v XSIM=$(GRADE90)/xsim \
   XSIM_RTL="$(addprefix $(GRADE90_RTL)/,$(notdir $(filter rtl/%,$(XSIM_RTL)))) $(filter-out rtl/%,$(XSIM_RTL))" \
   PATHS=$(GRADE90)/paths PATHS_SDC_DIR=$(GRADE90_SDC)

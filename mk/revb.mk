@@ -95,7 +95,11 @@ REVB_TIMING := $(foreach name,reva_func reva_func_revb revb_func_reva revb_func 
 revb-timing: $(REVB_TIMING)
 	@for report in $(REVB_TIMING); do echo "== $$(basename $$report .txt)"; cat $$report; done
 
-revb: $(REVB_RESULTS)/6_final.gds revb-timing
+# pix_clk at the slow corner on the routed result, in revision B's folder,
+# on its hand-off extraction
+$(eval $(call clock_stage,$(REVB),routed,$(REVB_RESULTS)/6_final.def,$(HANDOFF)/revB/biarritz_swi_ss_100C_1v60.spef,constraints/revb/func.sdc))
+
+revb: $(REVB_RESULTS)/6_final.gds revb-timing $(REVB)/clock/routed.pass
 
 # Whole sign-off of revision B
 .PHONY: revb-signoff
