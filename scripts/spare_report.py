@@ -6,6 +6,9 @@ import re
 import sys
 from collections import Counter
 
+# Bound of the floorplan check, taken over the placed design
+SPARE_AREA_SHARE = 0.02
+
 
 def read_sizes(paths):
     sizes = {}
@@ -44,17 +47,11 @@ def read_leakage(path, masters):
     return {cell: value * unit for cell, value in leakage.items()}
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--liberty", required=True, help="Liberty of the corner that leakage is given at")
-    options = parser.parse_args()
-
-    spares = {}
+def read_components(path):
     cells = {}
+    spares = {}
     in_components = False
-    with open(options.def_file) as stream:
+    with open(path) as stream:
         for line in stream:
             if line.startswith("COMPONENTS"):
                 in_components = True
@@ -67,6 +64,26 @@ def main():
                     cells[name] = master
                     if re.fullmatch(r"spare_\d{3}_\w+", name):
                         spares[name] = master
+    return cells, spares
+
+
+def standard_area(cells, sizes):
+    counted = [name for name, master in cells.items()
+               if master in sizes and not re.match(r"sky130_fd_sc_hd__(fill|decap|tapvpwrvgnd)", master)
+               and master.startswith("sky130_fd_sc_hd__")]
+    return counted, sum(sizes[cells[name]] for name in counted)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True, help="routed design")
+    parser.add_argument("--placed-def", required=True, help="the same design after placement")
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--liberty", required=True, help="Liberty of the corner that leakage is given at")
+    options = parser.parse_args()
+
+    cells, spares = read_components(options.def_file)
+    placed_cells, placed_spares = read_components(options.placed_def)
     if not spares:
         print("FAIL: the layout holds no spare cells")
         return 1
@@ -75,11 +92,12 @@ def main():
     masters = Counter(spares.values())
     leakage = read_leakage(options.liberty, masters)
     groups = sorted({name[:9] for name in spares})
-    counted = [name for name, master in cells.items()
-               if master in sizes and not re.match(r"sky130_fd_sc_hd__(fill|decap|tapvpwrvgnd)", master)
-               and master.startswith("sky130_fd_sc_hd__")]
-    total_area = sum(sizes[cells[name]] for name in counted)
+    counted, total_area = standard_area(cells, sizes)
     spare_area = sum(sizes[master] for master in spares.values())
+    if sorted(placed_spares.items()) != sorted(spares.items()):
+        print(f"FAIL: the spare cells of {options.placed_def} are not those of {options.def_file}")
+        return 1
+    placed_counted, placed_area = standard_area(placed_cells, sizes)
 
     # A full group holds an XOR and a flop, a near group neither
     full = {group for group in groups if f"{group}_xor2" in spares}
@@ -92,8 +110,12 @@ def main():
               f"{sum(leakage[spares[name]] for name in names):.2f} nW")
     print(f"cells {len(spares)}")
     print(f"area_um2 {spare_area:.1f}")
-    print(f"area_share_percent {100 * spare_area / total_area:.2f} (of {total_area:.1f} um2 of standard cells, fill and taps left out)")
-    print(f"standard_cells {len(counted)}")
+    print(f"area_share_percent_placed {100 * spare_area / placed_area:.2f} (of {placed_area:.1f} um2 of standard cells "
+          f"after placement, fill and taps left out; the {100 * SPARE_AREA_SHARE:.0f}% bound counts this share)")
+    print(f"area_share_percent_routed {100 * spare_area / total_area:.2f} (of {total_area:.1f} um2 of standard cells "
+          f"of the routed design, fill and taps left out)")
+    print(f"standard_cells_placed {len(placed_counted)}")
+    print(f"standard_cells_routed {len(counted)}")
     print(f"leakage_nw {sum(leakage[master] for master in spares.values()):.2f}")
     for master, count in sorted(masters.items()):
         print(f"  {master} {count} cells, {sizes[master]:.2f} um2 and {leakage[master] * 1e3:.2f} pW each")
