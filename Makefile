@@ -60,7 +60,6 @@ kit: $(KIT_FILES)
 # Layout stages and hand-off views
 include mk/layout.mk
 include mk/handoff.mk
-include mk/revb.mk
 
 # pix_clk insertion delay and skew on the routed design, slow corner
 CLOCK_CHECK_SDC_FILE := constraints/func.sdc
@@ -88,6 +87,9 @@ check-clock-fails: $(FINAL_DEF) $(VIEWS)/biarritz_swi_ss_100C_1v60.spef
 	fi
 	grep -h '^FAIL skew' $(FLOW)/check_clock_fails.log
 	@echo "The clock check failed on a skew bound of 0.05 ns, as it must."
+
+include mk/clock_stage.mk
+include mk/revb.mk
 
 # Where pix_clk's insertion delay sits: the latest sinks' paths, cut into
 # trunk, tree, clock gate and gated tree (run record clock-tree-2)
@@ -248,11 +250,26 @@ check-floorplan-fails: $(KIT_FILES) $(RESULTS)/3_place.odb
 	@echo "The floorplan check failed on the placement without its near groups, as it must."
 
 # Spare cells of the routed design, leakage at the typical corner
-.PHONY: spare-report
-spare-report: $(FINAL_DEF)
-	python3 scripts/spare_report.py --def $(FINAL_DEF) --liberty $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib \
-	  $(addprefix --lef ,$(CHECK_LEFS)) > $(FLOW_REPORTS)/spare_report.txt || { cat $(FLOW_REPORTS)/spare_report.txt; exit 1; }
-	cat $(FLOW_REPORTS)/spare_report.txt
+# Their area share is given over the placed design, which the floorplan
+# check's bound counts, and over the routed one. Revisions B, A1 and B1 keep
+# revision A's placement and spare cells.
+SPARE_REPORT_DEF ?= $(FINAL_DEF)
+SPARE_REPORT_PLACED ?= $(RESULTS)/3_place.def
+SPARE_REPORT ?= $(FLOW_REPORTS)/spare_report.txt
+
+.PHONY: spare-report spare-report-ecos
+spare-report: $(SPARE_REPORT_DEF) $(SPARE_REPORT_PLACED)
+	mkdir -p $(dir $(SPARE_REPORT))
+	python3 scripts/spare_report.py --def $(SPARE_REPORT_DEF) --placed-def $(SPARE_REPORT_PLACED) \
+	  --liberty $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	  $(addprefix --lef ,$(CHECK_LEFS)) > $(SPARE_REPORT) || { cat $(SPARE_REPORT); exit 1; }
+	cat $(SPARE_REPORT)
+
+spare-report-ecos:
+	$(MAKE) --no-print-directory spare-report SPARE_REPORT_DEF=$(REVB_RESULTS)/6_final.def SPARE_REPORT=$(REVB_REPORTS)/spare_report.txt
+	$(MAKE) --no-print-directory spare-report SPARE_REPORT_DEF=$(REVA1_ECO_RESULTS)/6_final.def \
+	  SPARE_REPORT=$(REVA1_ECO_REPORTS)/spare_report.txt
+	$(MAKE) --no-print-directory spare-report SPARE_REPORT_DEF=$(REVB1_RESULTS)/6_final.def SPARE_REPORT=$(REVB1_REPORTS)/spare_report.txt
 
 # Reach of a spare group, from the drive of the small cells beside the
 # registers, on the routed design at the slow corner (specification,
@@ -289,7 +306,8 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(BUILD)/signoff-function
 
 # What CI runs, in this order
-CI_STEPS = signoff-function flow-ci equiv reva1-counters reva1-counters-fails reva1-design $(GRADE90_CI_STEPS)
+CI_STEPS = signoff-function flow-ci equiv reva1-counters reva1-counters-fails reva1-design revb1-counters revb1-counters-fails \
+  tracker-loop tracker-loop-fails $(GRADE90_CI_STEPS)
 
 # $(1): steps that all run; the caller fails when any of them failed
 define run_steps
@@ -310,12 +328,13 @@ ci:
 # Sign-off of every revision from a clean checkout
 # Revision A is rebuilt to GDS and signed off, then the project's own checks
 # of its routed design run; revisions B and A1 are made by their ECOs on
-# revision A's routed database and go the same way; the 90 MHz grade is
-# laid out from its own RTL and signed off on its own limits; the hand-off
-# views of all four come last. Each step runs even when an earlier one
-# failed.
-SIGNOFF_STEPS := layouts signoff-runs worst-paths check-final clock-paths reva1-scan-sim check-floorplan check-floorplan-fails \
-  spare-report spare-reach apb-cross apb-cross-fails reva1-counters reva1-counters-fails revb-check reva1-eco-fails \
+# revision A's routed database, and revision B1 by revision A1's ECO on
+# revision B's, and go the same way; the 90 MHz grade is laid out from its
+# own RTL and signed off on its own limits; the hand-off views of all five
+# come last. Each step runs even when an earlier one failed.
+SIGNOFF_STEPS := layouts signoff-runs worst-paths check-final clock-paths clock-stage-fails reva1-scan-sim check-floorplan \
+  check-floorplan-fails spare-report spare-report-ecos spare-reach apb-cross apb-cross-fails reva1-counters reva1-counters-fails \
+  revb-check reva1-eco-fails revb1-counters revb1-counters-fails revb1-check revb1-eco-fails tracker-loop tracker-loop-fails \
   grade90-sdc grade90-design grade90-check-final grade90-checks grade90-counters grade90-equiv \
   handoff handoff-check handoff-check-fails
 
@@ -323,15 +342,16 @@ SIGNOFF_STEPS := layouts signoff-runs worst-paths check-final clock-paths reva1-
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
 
-# The four layouts are built one after the other. The sign-off runs then
+# The five layouts are built one after the other. The sign-off runs then
 # go two at a time, five threads each: revisions A and B, then revision A1
-# and the 90 MHz grade. With three side by side, a release run ran out of
-# the machine's 47 GB of memory and revision A1's run was killed (run
-# record release-1.3).
+# and the 90 MHz grade; revision B1 follows alone on ten. With three side by
+# side, a release run ran out of the machine's 47 GB of memory and revision
+# A1's run was killed (run record release-1.3).
 layouts:
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory revb
 	$(MAKE) --no-print-directory reva1
+	$(MAKE) --no-print-directory revb1
 	$(MAKE) --no-print-directory grade90-layout
 
 SIGNOFF_RUN_CORES := 5
@@ -341,6 +361,7 @@ signoff-runs:
 	$(MAKE) --no-print-directory -k -j 2 signoff-full revb-signoff NUM_CORES=$(SIGNOFF_RUN_CORES) || status=1; \
 	$(MAKE) --no-print-directory -k -j 2 reva1-signoff grade90-signoff REVA1_SIGNOFF_CORES=$(SIGNOFF_RUN_CORES) \
 	  NUM_CORES=$(SIGNOFF_RUN_CORES) || status=1; \
+	$(MAKE) --no-print-directory revb1-signoff REVB1_SIGNOFF_CORES=$$(($(SIGNOFF_RUN_CORES) * 2)) || status=1; \
 	exit $$status
 
 # Scan shift, four-state reset and APB crossing simulations
@@ -348,7 +369,9 @@ include tools/xsim.mk
 include mk/crossing.mk
 include mk/reva1.mk
 include mk/reva1_eco.mk
+include mk/revb1.mk
 include mk/grade90.mk
+include mk/tracker_loop.mk
 
 SCAN_SIM := $(BUILD)/scan-sim
 SCAN_SIM_DEF ?= $(RESULTS)/3_place.def
