@@ -29,6 +29,10 @@ STAMPS := $(FLOW)/stamps
 FLOW_REPORTS := $(FLOW)/reports
 RESULTS := $(FLOW)/results/sky130hd/biarritz_swi/base
 
+# Revision A's layout, which the ECOs start from, wherever FLOW points
+REVA_RESULTS := $(BUILD)/flow/results/sky130hd/biarritz_swi/base
+REVA_REPORTS := $(BUILD)/flow/reports
+
 # build/ is normally a link to a cache; a missing one becomes a folder
 $(BUILD):
 	if [ -L $@ ]; then mkdir -p "$$(readlink -f $@)"; else mkdir -p $@; fi

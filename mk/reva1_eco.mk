@@ -11,7 +11,7 @@ REVA1_START := $(REVA1_ECO)/start
 REVA1_ECO_RESULTS := $(REVA1_ECO)/results
 REVA1_ECO_REPORTS := $(REVA1_ECO)/reports
 REVA1_ECO_STAMPS := $(REVA1_ECO)/stamps
-REVA1_FROM ?= $(RESULTS)
+REVA1_FROM ?= $(REVA_RESULTS)
 REVA1_BASE ?= revA
 REVA1_REVISION ?= A1
 REVA1_ECO_SDC ?= constraints/func.sdc
@@ -115,7 +115,7 @@ reva1-signoff: reva1 $(REVA1_RTL_FILES) $(REVA1_SYNTH_NETLIST)
 # spares; and the ECO routed without holding the other nets and the cuts.
 # Revision B1's rules run the same cases on revision B's layout.
 REVA1_FAILS := $(REVA1)/eco-fails
-REVA1_OTHER_FROM := $(if $(filter revA,$(REVA1_BASE)),$(REVB_RESULTS),$(RESULTS))
+REVA1_OTHER_FROM := $(if $(filter revA,$(REVA1_BASE)),$(REVB_RESULTS),$(REVA_RESULTS))
 REVA1_FAIL_RUN = $(REVA1_SETTINGS) REVA1_PLAN=$(REVA1_ECO_REPORTS)/plan.txt REVA1_HOLD=1 \
   REVA1_START=$(REVA1_START)/6_final.odb REVA1_RESULTS=$(REVA1_FAILS)/results REVA1_REPORTS=$(REVA1_FAILS)/reports
 

@@ -8,8 +8,8 @@ REVB := $(BUILD)/revb
 REVB_RESULTS := $(REVB)/results
 REVB_REPORTS := $(REVB)/reports
 REVB_STAMPS := $(REVB)/stamps
-REVB_FROM ?= $(RESULTS)
-REVB_CHAINS ?= $(FLOW_REPORTS)/scan_chains.txt
+REVB_FROM ?= $(REVA_RESULTS)
+REVB_CHAINS ?= $(REVA_REPORTS)/scan_chains.txt
 REVB_THREADS := 4
 
 # Settings

@@ -17,9 +17,9 @@ REVB1_MAKE = $(MAKE) --no-print-directory REVA1_ECO=$(REVB1_ECO) REVA1_FROM=$(RE
 revb1: revb
 	$(REVB1_MAKE) reva1
 
-# Outside revision A1's rules run for revision B1, its results come from
-# that run
-ifneq ($(REVA1_ECO),$(REVB1_ECO))
+# In the top make, revision B1's results come from its rules; a recursive
+# make takes them as built
+ifeq ($(MAKELEVEL),0)
 $(REVB1_RESULTS)/6_final.def $(REVB1_RESULTS)/6_final.gds: revb1
 endif
 
