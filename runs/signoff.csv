@@ -65,3 +65,19 @@ biarritz_swi_revb,setup_slack_ns,0.190918
 biarritz_swi_revb,synth_cells,27383
 biarritz_swi_revb,timed_endpoints,41291
 biarritz_swi_revb,wire_length_um,2.53832e+06
+biarritz_swi_revb1,bench_input_stall_cycles,0
+biarritz_swi_revb1,bench_row_cycles,280
+biarritz_swi_revb1,bench_row_latency_cycles,196
+biarritz_swi_revb1,cell_area_um2,492726
+biarritz_swi_revb1,core_area_um2,5.54905e+06
+biarritz_swi_revb1,die_area_um2,5.64974e+06
+biarritz_swi_revb1,excepted_endpoints,2706
+biarritz_swi_revb1,exceptions,14
+biarritz_swi_revb1,hold_slack_ns,0.088406
+biarritz_swi_revb1,max_delays_ns,13.333
+biarritz_swi_revb1,period_ns,13.333
+biarritz_swi_revb1,power_mw,94.2771
+biarritz_swi_revb1,setup_slack_ns,0.190902
+biarritz_swi_revb1,synth_cells,27480
+biarritz_swi_revb1,timed_endpoints,41291
+biarritz_swi_revb1,wire_length_um,2.5396e+06
