@@ -310,3 +310,119 @@ the grade.
      - run records clock-tree-3 (tree layouts, 3.27 to 3.38 ns over three
        placements) and grade90-closure (every grade layout);
        ``make grade90-check-final`` holds 3.35 ns
+
+Review of revision B1
+---------------------
+
+The plan of revision B1 (specification, section Revision B1) was reviewed
+from the requirements, that section and the layouts of a trial of its ECO,
+before the released run. B1-1 to B1-8 are that review's findings. F1 to F3
+come from the review of release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1-1
+     - The tightest new net (the nor2_1 beside FRAMES bit 0 to spare_035's
+       mux2) holds the 0.5 ns slew limit at the slow corner with about
+       3 um of wire in hand (hand estimate 0.487 ns), and the 0.48 ns that
+       the plan quoted stood in no report. A rebuild that moves this wire
+       by a few um would break the limit.
+     - moderate
+     - The net and its sign-off parasitics on B1 equal revision A1's, and
+       the run record quotes the pin's slew by sign-off's extraction and by
+       the router's. The patch is not changed: it is revision A1's, whose
+       layout must stay as released. A spare buffer on the long wire is
+       the form for the next change in that area.
+     - sign-off's slew check at ss on biarritz_swi_revb1; run record revb1-1
+   * - B1-2
+     - The plan named the driver of that net an a21oi_1; it is a nor2_1.
+     - minor
+     - Corrected.
+     - text only
+   * - B1-3
+     - "5% over" did not say over what: 0.526 ns is 5.2% over the limit
+       and 9.6% over sign-off's figure.
+     - minor
+     - The section gives 0.526 ns, 0.026 ns over the limit.
+     - text only
+   * - B1-4
+     - The plan is revision A1's line for line, but the route is not: 6 of
+       the 50 nets took another path on revision B's database, so A1's
+       figures are not B1's.
+     - minor
+     - The section says so, and run record revb1-1 gives B1's own figures.
+     - sign-off of biarritz_swi_revb1; run record revb1-1
+   * - B1-5
+     - The table gave the ECO's counts of revision B (197 cells, 242 nets)
+       without their source, where sign-off counts 188 and 241, and cell
+       boxes only.
+     - minor
+     - Both counts with their source, and the extents of the rerouted
+       wires (x 1,647 to 1,942 um against 704 to 1,154 um).
+     - the frozen figures of revision B's sign-off
+   * - B1-6
+     - The interface description and the integration notes did not say
+       what a clear that meets an increment does in revision B1, and the
+       hand-off list left out build/handoff/revB1.
+     - moderate
+     - Both documents give revision B1's outcome (revision A1's) and its
+       views.
+     - ``make revb1-counters`` (revision A1's expectation on B1's RTL) and
+       ``make revb1-counters-fails``
+   * - B1-7
+     - The requirements name revisions A and B; the section did not say
+       where B1 comes from or how it is accepted.
+     - minor
+     - The section says that B1 is the stepping after revision B, accepted
+       on a level of its own on revision B's limits.
+     - sign-off of biarritz_swi_revb1
+   * - B1-8
+     - "Revision B left every spare on its tie net" was held by no check,
+       and the ECO's refusals on B1 had not run.
+     - minor
+     - ``make revb1-spares`` checks that revision B uses no spare and B1
+       exactly revision A1's; it fails on revision A1's layout when it
+       expects none. ``make revb1-eco-fails`` runs the ECO's refusals on
+       revision B's layout.
+     - ``make revb1-spares``, ``make revb1-spares-fails``, ``make
+       revb1-eco-fails``, all in ``make signoff``
+   * - F1
+     - Six layouts of the grade had no clock figures, because the clock
+       check ran only on request and their folders were reused.
+     - moderate
+     - The clock check is a step of every layout: after the tree on
+       placement estimates and after routing on the hand-off extraction,
+       written into the layout's own folder (clock/tree.txt,
+       clock/routed.txt), with the level's bounds; the ECO targets run the
+       routed step on their results.
+     - ``make cts`` and ``make gds`` of every layout, the ECO targets;
+       ``make clock-stage-fails`` fails with a bound 1 ps under the
+       measured figure
+   * - F2
+     - The grade's figure of 8 cycles from a row's last beat to its first
+       remap read came from the plan, held only by the sequencer's
+       assertion of at most 14.
+     - moderate; the plan's count was off by two
+     - A monitor around the testbench measures the cycles on every row.
+       It reads 9 on revision A's RTL and 10 on the grade's, counted from
+       the beat's acceptance on s_pix, where the plan had counted 7 and 8
+       from the line-buffer write. The specification now counts from the
+       acceptance and gives both.
+     - ``make tracker-loop`` (workload and tracker runs, both RTLs) and
+       ``make tracker-loop-fails`` (the grade expecting 9), in CI
+   * - F3
+     - The grade's spares were quoted as 1.83% and 1.99% against one 2%
+       bound without saying which area the bound counts.
+     - minor
+     - The spare report gives the share of the placed design's cell area,
+       which the floorplan check's bound counts, and that of the routed
+       design, for revisions A, B, A1, B1 and the grade.
+     - ``make spare-report``, ``make spare-report-ecos`` and
+       ``make grade90-checks``

@@ -20,7 +20,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes one folder for each revision, build/handoff/revA,
-build/handoff/revB and build/handoff/revA1. Every file is made from that
+build/handoff/revB, build/handoff/revA1, build/handoff/revB1 and, for the
+90 MHz grade, build/handoff/grade90. Every file is made from that
 revision's routed layout, and every corner in a session of its own.
 
 ==================================  ==============================================================
@@ -289,8 +290,30 @@ build/handoff/revA1 has the same files as revision A's, and reva1.tcl, the
 script that made it. Revision A1 is signed off like revision A, slew at the
 slow corner included (run release-1.3).
 
-Revision B keeps revision A's behaviour in this release: a clear that
-meets an increment leaves zero.
+Revision B keeps revision A's behaviour: a clear that meets an increment
+leaves zero. Revision B1 is the stepping that carries revision A1's
+behaviour on revision B.
+
+Revision B1
+-----------
+
+Revision B1 is revision B with revision A1's counter change. A clearing
+write that meets an increment of an RC counter leaves the increment, as in
+revision A1, where revision B leaves zero. Everything that revision B
+changed at the ports stays: the m_def pins at the south end of the east
+edge in revision B's order, the stream budgets of 7.0 ns in and 6.9 ns out,
+and revision B's constraints in constraints/revb. Scan chains, clocks and
+power are revision B's.
+
+The change is made in metal alone on revision B's routed database, from
+the same 11 spare cells and with the same 50 rerouted nets as revision A1,
+by the same script. Revision B's ECO stands in the east strip and used no
+spare, so the two changes do not meet. Every cell, the clock tree, the
+pins and the masks from via3 up are revision B's; only mcon, met1, via,
+met2, via2 and met3 differ. The hand-off folder build/handoff/revB1 has the
+same files as revision B's, with revision B's pin order, and reva1.tcl.
+Use revision B1's views and constraints in place of revision B's; the
+timing arcs are revision B's within the slack figures in the README.
 
 90 MHz grade
 ------------
@@ -304,7 +327,7 @@ folder build/handoff/grade90; ``make grade90-layout`` builds it.
 Behaviour. The grade carries revision A1's counter change: a write that
 clears an RC counter in the cycle of an increment leaves the increment.
 The tracker takes one more cycle to update after a row's last beat, so the
-first remap read of a row comes 8 cycles after its last beat rather than 7,
+first remap read of a row comes 10 cycles after its last beat is accepted rather than 9,
 and a row leaves on m_row one cycle later: the testbench's row latency
 (bench_row_latency_cycles) is 197 cycles, against 196 in revision A. The stitcher's offset search ends one cycle later at each band
 end. The line period (280 cycles), throughput and every register are

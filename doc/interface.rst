@@ -131,8 +131,8 @@ Address       Name               Access  Reset         Fields
 ============  =================  ======  ============  ==========================================================
 
 RC registers are read-only, and any write to one clears it (the write data
-is ignored and PSLVERR stays low). In revision A1 and the 90 MHz grade a
-write that meets an increment of the same counter leaves the increment instead (see Where
+is ignored and PSLVERR stays low). In revisions A1 and B1 and the 90 MHz
+grade a write that meets an increment of the same counter leaves the increment instead (see Where
 requests meet). A write of VIEWv_INIT also arms the load
 of view v's tracker state at the next good row end. STITCH_STATE's reset value
 is zero; the first row stitched after a reset or frame end loads
@@ -165,9 +165,9 @@ row must be remapped
 Register write and the logic that uses it   Tracker registers take effect at the next row end, STITCH_DEFAULT at the
                                             first row of the next frame, COMPARE_K from a beat that is free; the
                                             order against the row in flight is free.
-Write of an RC register and an increment    In revision A the clear wins, and the counter reads zero afterwards.
-in the same cycle                           In revision A1 the increment counts, and the counter reads 1 (or 2
-                                            when ROWS_MALFORMED or WALLS_LOST steps by two).
+Write of an RC register and an increment    In revisions A and B the clear wins, and the counter reads zero
+in the same cycle                           afterwards. In revisions A1 and B1 the increment counts, and the
+                                            counter reads 1 (or 2 when ROWS_MALFORMED or WALLS_LOST steps by two).
 APB access and pix_rst_n                    An access in flight may or may not take effect, even if it ends with
                                             PSLVERR; one that starts after pclk has seen the reset ends at once
                                             with PSLVERR and no effect. The first access after the reset ends
@@ -179,6 +179,7 @@ Pixel beat in the first cycle after         Accepted: s_pix_tready rises with th
 pix_rst_n ends                              s_pix_tuser starts a frame at once.
 ==========================================  ==========================================================================
 
-The 90 MHz grade has revision A1's outcome in every case. Its tracker takes
+Revision B has revision A's outcome in every case, and revision B1
+revision A1's. The 90 MHz grade has revision A1's outcome in every case. Its tracker takes
 a row end one cycle after revision A does, which the free order above
 allows.

@@ -88,11 +88,17 @@ Stitch, compare, send on m_row           after the remap ends        128 beats
 
 The tracker closes a loop across rows. The last beat of row n must update the
 centre and radius that row n's first remap address uses, within 14 cycles, so
-that the remap starts inside the sensor's 24 cycles of blanking. The tracker's
-wall search is finished one cycle after the last beat, the filter takes two
-cycles, the first lane position three more (sine table, multiply, add), and the
-line-buffer address is registered in the next. The RTL holds an assertion that
-the first remap read of a row is issued at most 14 cycles after its last beat.
+that the remap starts inside the sensor's 24 cycles of blanking. The table
+counts the pixels where they are written; a beat is written into the line
+buffer, and seen by the tracker, two cycles after s_pix accepts it (the port
+register, then the write). The tracker's wall search is finished one cycle
+after the last beat is written, the filter takes two cycles, the first lane
+position three more (sine table, multiply, add), and the first line-buffer
+read is issued in the next. So the first remap read of a row comes 9 cycles
+after its last beat is accepted, 7 after it is written. The RTL holds an
+assertion that the first remap read is issued at most 14 cycles after the
+last beat is accepted, and ``make tracker-loop`` measures the figure on
+every row of the workload and tracker runs of the testbench.
 
 The remap of row n must end before row n+1's remap starts (cycle 550 at the
 latest) and before row n+2 starts writing line buffer n mod 2 (cycle 560). At
@@ -1149,9 +1155,9 @@ cells_resized and cells_moved against revision A's routed layout). Fill is
 put back around the new cells and does not count. Revision B's own run
 recovers revision A's count as placed_cells - cells_added + cells_removed,
 which includes the few antenna diodes that the ECO adds, because the frozen
-check does not count those as added. At about 47,300 cells the limit is
-some 1,890 touched cells, against the 140 to 250 that the route of the 35
-m_def nets needs.
+check does not count those as added. At revision A's 39,168 placed cells
+(release 1.3's layout) the limit is 1,566 touched cells, against the 140 to
+250 that the route of the 35 m_def nets needs.
 
 How the m_def route is expected to be made
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1230,6 +1236,66 @@ them in the register file's near groups (section Spare cells) and one mux2
 of a full group 48 um away, and routed 50 nets; every pin holds the slew
 limit at sign-off, the tightest at 0.48 ns (run record reva1-2).
 
+Revision B1
+-----------
+
+Revision B1 is the stepping that follows revision B. It is revision B with
+revision A1's counter change: its m_def pins, port budgets and timing limits
+are revision B's, and an RC counter keeps its increment when a clearing
+write meets it, as in revision A1. Its RTL is revision A1's patched copy
+(the same eco/reva1_rtl.patch on the frozen RTL). Like revision A1 it is
+accepted on a sign-off level of its own, biarritz_swi_revb1, on revision
+B's limits.
+
+It is made by revision A1's ECO script on a copy of revision B's routed
+database, with the base as an input, and keeps everything that revision A1
+keeps: every cell, fill included, in its place and master, the clock tree,
+the ports, the pins in revision B's place and order, the outline, and the
+masks from via3 up. A frozen table against revision B's final layout holds
+this at sign-off. The script refuses a start that is not the named base:
+revision B's layout holds its ECO's ``revb_`` cells and has m_def_tvalid in
+the south half of the east edge, and revision A's has neither. It also
+refuses a plan that gives another net to any pin of a cell outside the
+spares but a flop's D pin, and checks the result for the same.
+
+Where revision B's change and revision A1's meet. The two changes lie in
+different parts of the die, and revision B's left every spare on its tie
+net (``make revb1-spares`` checks both):
+
+=====================================  ==================================  ====================================
+Item                                   Revision B's ECO                    Revision A1's change
+=====================================  ==================================  ====================================
+Cells                                  197 added by the ECO's count (188   11 spares rewired, none added
+                                       by sign-off's, which leaves out 9
+                                       antenna diodes), 42 removed
+Where the cells stand                  east strip, x 1,820 to 1,929 um,    register file, x 703 to 795 um,
+                                       y 41 to 2,135 um                    y 2,146 to 2,358 um
+Where the rerouted wires run           x 1,647 to 1,942 um                 x 704 to 1,154 um
+Nets rerouted                          242 by the ECO's count (241 by      50: new next states and the nets
+                                       sign-off's): m_def, their buffers,  that the spares' pins free
+                                       antenna repairs and 12 nets of the
+                                       strip that the router moved
+Spares                                 none used                           10 from the register file's near
+                                                                           groups, one mux2 of a full group
+=====================================  ==================================  ====================================
+
+The nearest revision B cell stands about 1,100 um from a spare that the
+change uses, the wires of the two changes stay about 490 um apart, and no
+net is rerouted by both. So the cone script finds the same 9 registers on
+revision B's layout, and its plan is revision A1's line for line. The
+route is not exactly A1's, since the router starts from another database:
+6 of the 50 nets take a slightly different path.
+
+The tightest new net at the slow corner is the one from the nor2_1 beside
+the FRAMES counter's bit 0 (_37284_) to the A1 input of spare_035's mux2.
+Its route and sign-off parasitics on revision B1 equal revision A1's
+(13.7 fF of wire), and a hand estimate from the cell's table puts its slew
+at about 0.49 ns against the 0.5 ns limit, some 3 um of wire in hand. The
+router's own extraction reads 0.526 ns, 0.026 ns over the limit, as on
+revision A1. This is thinner than the 0.45 ns that the spare plan aims
+for, and a later change that lengthens this wire would break the limit.
+Run record revb1-1 gives the measured figure.
+
 90 MHz grade
 ------------
 
@@ -1286,27 +1352,32 @@ Line period at 90 MHz
 ~~~~~~~~~~~~~~~~~~~~~
 
 The line period stays 280 cycles, so every cycle count of revision A's
-budget holds. One RTL change adds a cycle to the tracker update:
+budget holds. One RTL change adds a cycle to the tracker update. Here the
+cycles count from the acceptance of row n's first beat on s_pix, as the
+sequencer's assertion does:
 
-=======================================  ==========================  ==================
-Step                                     Cycles of row n's period    Limit
-=======================================  ==========================  ==================
-Pixels written into line buffer n mod 2  0 to 255                    one beat a cycle
-Hits of the last beat registered         256
-Wall search complete                     257
-Filter (two cycles), tracker updated     259
-First lane position (three cycles)       262
-First line-buffer address registered     263, 8 after the last beat  14 after it (269)
-Remap of 600 bins (L = 4)                263 to about 434            ends before 543
-Stitch, compare, send on m_row           after the remap ends        128 beats
-=======================================  ==========================  ==================
+=======================================  ==============================  ==================
+Step                                     Cycles of row n's period        Limit
+=======================================  ==============================  ==================
+Pixels accepted on s_pix                 0 to 255                        one beat a cycle
+Last beat written, seen by the tracker   257
+Hits of the last beat registered         258
+Wall search complete                     259
+Filter (two cycles), tracker updated     261
+First lane position (three cycles)       264
+First remap read                         265, 10 after the last beat     14 after it (269)
+Remap of 600 bins (L = 4)                265 to about 436                ends before 545
+Stitch, compare, send on m_row           after the remap ends            128 beats
+=======================================  ==============================  ==================
 
 The sequencer starts the remap on the tracker's update_done, counted
 against the row ends it has seen, so the extra cycle needs no change there,
 and its assertion still holds the first remap read within 14 cycles of the
-row's last beat. The remap ends one cycle later than in revision A. It must
-end before row n+1's first remap read, 280 cycles after row n's, at cycle
-543; at L = 3 it ends at about 484.
+row's last beat. ``make tracker-loop`` measures 10 cycles on every row of
+the grade's RTL and 9 on revision A's, and fails at one cycle less. The
+remap ends one cycle later than in revision A. It must end before row
+n+1's first remap read, 280 cycles after row n's, at cycle 545; at L = 3 it
+ends at about 486.
 
 RTL changes
 ~~~~~~~~~~~
