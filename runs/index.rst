@@ -318,3 +318,13 @@ means the stage did not produce that figure.
      - 0
      - B, A1 and the grade SIGNOFF PASS; A open on two goals
      - release-1.4
+   * - revision B1, revision A1's ECO on revision B
+     - a46926c
+     - routed, GDS, sign-off
+     - +0.191
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 11 spares, 50 nets; SIGNOFF PASS; tightest new net 0.482 ns
+     - revb1-1
