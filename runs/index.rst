@@ -328,3 +328,13 @@ means the stage did not produce that figure.
      - 0
      - 11 spares, 50 nets; SIGNOFF PASS; tightest new net 0.482 ns
      - revb1-1
+   * - release 1.5, make signoff from a clean checkout, four revisions and the grade
+     - adc890e
+     - routed, filled, GDS, views
+     - +0.393 (A), +0.661 (grade)
+     - 0
+     - +0.088 (A), +0.092 (grade)
+     - 0
+     - 0
+     - B, A1, B1 and the grade SIGNOFF PASS; A open on two goals
+     - release-1.5
