@@ -1491,3 +1491,241 @@ failing paths.
 The grade carries spare groups by revision A's plan (section Spare cells):
 69 full groups and 49 near groups in the register file, 1,427 cells and
 9,188.8 um2, for its 9,204 registers.
+
+Compact derivative
+------------------
+
+The compact derivative (sign-off level biarritz_swi_compact) is revision
+A1's function laid out anew for a smaller floorplan slot. Revision A's
+outline, fixed at 45% utilization, leaves the south quarter of the core
+empty and a sparse strip along the east edge. The derivative keeps
+revision A's budgets, clocks, modes, pin edges and pin order, and takes
+about a quarter less die. Revisions A, B, A1, B1 and the 90 MHz grade stay
+as released.
+
+Function and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is revision A's frozen RTL with revision A1's patch
+(eco/reva1_rtl.patch, applied before synthesis) and nothing else, and the
+netlist is revision A1's: the same script and settings as revision A's
+synthesis, 27,489 cells, 8,784 of them registers. Registers, firmware and
+counters are revision A1's (section Revision A1). An RTL change that the
+new outline needs comes as a patch of its own, with the report that
+shows the need as its reason.
+
+The outline changes no constraint: pix_clk 75 MHz, pclk 50 MHz, scan shift
+at 25 MHz on both clocks, 5.3 ns in on s_pix, 5.0 ns out on m_row and
+m_def, 9 ns on APB, both modes and the layout flow's constraints are
+revision A's files (constraints/func.sdc, shift.sdc and flow.sdc), used as
+they stand. The derivative's design file (design_compact.json) is
+design.json with revision A1's RTL and the derivative's layout settings
+(flow/config_compact.mk), and ``make compact-design`` checks it against
+that rule.
+
+Outline
+~~~~~~~
+
+Utilization is counted as for revision A (section Floorplan): the
+synthesized standard cells with every flop counted as its scan flop and
+the clock gates included, plus the nine macros, over the core area. The
+outline hook (flow/outline.tcl) computes the core from the derivative's
+own netlist at 60%, 1.5 times as tall (north-south) as it is wide, inset
+10 um from the die and rounded up to whole sites and rows:
+
+=============================  =====================================
+Standard cells (scan flops)    384,304.8 um2
+Macros                         2,091,716.6 um2
+Core                           1,658.76 x 2,488.80 um (4.128 mm2)
+Utilization                    59.98%
+Die                            1,679.00 x 2,510.56 um (4.215 mm2)
+Core origin                    (10.12, 10.88) um
+=============================  =====================================
+
+The die is 74.6% of revision A's 5.650 mm2. The figures are fixed here:
+the netlist is revision A1's and does not change, and the floorplan check
+holds the layout's core to the rule and these figures (``make
+compact-outline``, which fails on revision A's outline).
+
+Floorplan
+~~~~~~~~~
+
+At 1,658.76 um of core width, the model-map column (683.1 um), two columns
+of 256x32 buffers (2 x 479.78 um with 60 um between them) and a 150 um
+east strip no longer fit side by side (1,913 um in revision A). The five
+256x32 macros therefore stand in one column, and the logic takes a column
+of its own between the maps and the buffers. Coordinates are die
+coordinates in um; flow/macro_place_compact.tcl places the macros from
+instance-name queries.
+
+=================  ===========  ======================  =====================
+Macro              Orientation  x                       y
+=================  ===========  ======================  =====================
+u_model_map_0      FS           10.12 to 693.22         1,792.26 to 2,208.80
+u_model_map_1      N            10.12 to 693.22         1,295.46 to 1,712.00
+u_model_map_2      FS           10.12 to 693.22         798.66 to 1,215.20
+u_model_map_3      N            10.12 to 693.22         301.86 to 718.40
+u_record_fifo      FS           1,038.68 to 1,518.46    2,032.10 to 2,429.60
+u_line_buf_0       N            1,038.68 to 1,518.46    1,542.20 to 1,939.70
+u_line_buf_1       N            1,038.68 to 1,518.46    1,059.20 to 1,456.70
+u_row_buf_0        N            1,038.68 to 1,518.46    569.30 to 966.80
+u_row_buf_1        N            1,038.68 to 1,518.46    79.40 to 476.90
+=================  ===========  ======================  =====================
+
+Every macro's top edge lies 0.8 um above a multiple of 6.9 um, as in
+revision A. The regions between and around them:
+
+* Model-map column, flush with the west core edge and centred north to
+  south, as in revision A: 80 um channels. Port 1 (data out on the north
+  face in N), which the comparator reads, faces across the first channel
+  (maps 0 and 1, y 1,712 to 1,792) and the third (maps 2 and 3, y 718 to
+  799); port 0, which APB reads and writes, of maps 1 and 2 shares the
+  second, and that of maps 0 and 3 faces the 291 um free ends. Port 1's
+  address pins lie on the east face, toward the logic column; port 0's on
+  the west face, by the core edge, as in revision A.
+* Logic column, x 693.22 to 1,038.68 (345.5 um), the full core height.
+  The core's centre (839.5, 1,255.3) lies in it, so pix_clk's trunk ends
+  in logic, not over a macro.
+* Buffer column, 150.4 um from the east core edge: channels of 92.4,
+  85.5, 92.4 and 92.4 um north to south, and margins of 70.1 um (north)
+  and 68.5 um (south). In N, a buffer's port 0 (data in and out on the
+  south face, address and controls on the west face) faces south and
+  west, and its port 1 (data out on the north face, address on the east
+  face) faces north and east. The FIFO stands in FS so that its port-1
+  data out, which m_def reads, faces south into the channel above line
+  buffer 0, the m_def pins' end, and its write port faces the north
+  margin.
+* East strip, x 1,518.46 to 1,668.88: the port registers and skid
+  buffers of the three streams, pix_clk's first trunk cell, and the pixel
+  input.
+
+Each channel holds the capture flops of the two faces on its sides, in the
+regions of flow/sram_capture.tcl (20 um deep beyond the 10 um halo): FIFO
+port 1 and line buffer 0 port 1 in the first; line buffer 0 port 0 and
+line buffer 1 port 1 in the second; line buffer 1 port 0 and row buffer 0
+port 1 in the third; row buffer 0 port 0 and row buffer 1 port 1 in the
+fourth; row buffer 1 port 0 in the south margin. Channel mouths get soft
+blockages as in revision A, and the 80 um channels of the maps one over
+their whole length.
+
+Where the logic sits, by the data flow:
+
+* Pixel input (swi_pix_in): the east strip by the s_pix pins (y 1,275 to
+  1,625), which face the channel between the line buffers; it writes both
+  line buffers' port 0 from the south faces' data-in pins.
+* Tracker and sequencer: the logic column beside the line buffers, where
+  the line-buffer writes and the remap's start meet.
+* Remap lanes: the logic column west of line buffer 1 and row buffer 0,
+  around the centre row, reading the line buffers' capture flops in the
+  three channels beside them (at most the buffer's 480 um width away) and
+  writing row buffer 0 and 1's port 0 by the west and south faces.
+* Stitcher and row output: the logic column and the channels beside the
+  row buffers, reading both row-buffer ports; the row output's skid buffer
+  in the east strip by the m_row pins (y 885 to 1,235).
+* Comparator: the logic column between the maps' two port-1 channels (y
+  about 718 to 1,792), beside the stitcher, which feeds it.
+* Clusterer and record FIFO: the clusterer in the logic column's north
+  half, writing the FIFO's port 0 at its north face; the record skid
+  buffer in the east strip by the m_def pins (y 1,645 to 1,985).
+* APB slave and register file: along the north edge, over the 291 um free
+  end of the model-map column and the north end of the logic column, by
+  the APB pins (x 324.5 to 1,354.5).
+
+Wire budgets
+~~~~~~~~~~~~
+
+Estimated from revision A's placement and timing; scripts/sram_wires.tcl
+measures both layouts (run record compact-trial). Lengths are Manhattan
+distances between pin centres on the placed design.
+
+Half-cycle SRAM reads. A line-buffer or model read has 6.667 - 0.4 =
+6.267 ns from the falling edge to its capture flop, wire included, of
+which the read itself takes 1.21 ns at the slow corner for the 2 KB macro
+with its largest load (section Budgets, an estimate from the typical
+view). In revision A the capture flops were free: its worst read, model
+map 3's port 0 with 1,238.7 um from pin to flop on the placed design, kept
+2.078 ns at sign-off (run record release-1.3), so about 3 ns went on some
+1.24 mm of buffered wire, skew and setup, 2.4 ns a mm. The derivative
+holds every capture flop within 30 um of its face, along the span of its
+data-out pins (195 um on a 256x32, 389 um on a 512x32). The budget is
+400 um from pin to flop, about 1 ns at revision A's rate, leaving some
+4 ns of the half cycle.
+
+Model-map paths to the comparator. The maps' port-1 capture flops feed the
+comparator's own model flops through wire alone, a stage of its own
+(section Comparator). That stage has 13.333 - 0.4 ns less clock to output,
+setup and skew, about 11 ns; revision A's longest was 905.9 um (map 2).
+The budget is 1,200 um, from the far end of a map's channel across the
+logic column. The port-1 address, from the comparator to the maps' east
+faces, has a full cycle to the macro's setup; revision A's longest was
+1,722.9 um, and the derivative's budget is 900 um. APB's port-0 reads
+cross from the register file at the north edge to map 3's capture flops
+and back, one registered stage each way in the pixel domain, as in
+revision A (2,486 um to map 3's address pins there).
+
+East edge. The three streams' 107 bits enter and leave on met3 at a 10 um
+pitch, y 885.3 to 1,985.3, against the buffer column 150 um in. Each bit
+has its port register, and the skid buffers two registers a bit, about
+220 flops: at seven flops a row of the strip, 32 of the 404 rows along the
+pin span. The strip has some 320 vertical tracks on met2 and 160 on met4 for
+the wires that run north and south to the channels, and each pin its own
+met3 track.
+
+Power
+~~~~~
+
+The grid is revision A's (section Power, flow/pdn.tcl): met1 rails, met4
+straps every 30 um and met5 straps shared with the top, a VPWR and VGND
+pair every 60 um, 3.2 um wide, the first VPWR strap 30 um above the core's
+south edge. The core inset is revision A's, so the straps stand at the
+same heights from the die's south edge as revision A's (the first at
+40.88 um), and the top's straps align with both outlines. The derivative
+has 41 pairs, 1,679 um long, fed at their west and east ends
+(signoff/power_sources_compact.toml, written by ``make compact-power-sources``
+from its floorplan). Static drop must be at most 3% per rail, with the
+macros at 4 and 5 mW. Drop along a strap fed at both ends grows with the
+strap's current and length: 48/41 of the current per strap on 0.864 of
+revision A's length gives about 1.01 times revision A's 0.21%.
+
+Clock tree
+~~~~~~~~~~
+
+pix_clk enters at the middle of the east edge, (1,679.0, 1,255.3). Its
+trunk, revision A's, runs along the pin's row to the core's centre, over
+line buffer 1 on met4, which the SRAMs leave free (their obstructions stop
+at met3). Below it stands the grade's tap tree (section Layout of the
+grade): four levels of clock inverters, 16 taps at the medians of their
+sinks, each tap's tree built below it, early taps padded with buf_8
+cells. The farthest sinks, at the west corners, lie 2,073 um from the
+centre in Manhattan distance against revision A's 2,404 um, so the tree
+reaches them with less wire than revision A's or the grade's. The
+derivative is held to the project's 3.35 ns of insertion delay and 0.7 ns
+of skew at the slow corner, by the clock step after the tree and after
+routing in its layout folder; the tree stage's spread over three
+placements is recorded as for the grade.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative carries spare groups by revision A's plan (section Spare
+cells), with the clock gates covered as registers are, as in the grade:
+full groups within 140 um of every register (95 um in the APB slave,
+100 um in the sequencer, tracker and clusterer) and near groups within
+27 um of the register file's registers and gates. They are placed after
+global placement among the registers, so they stand in the logic column,
+the channels, the east strip and the map column's ends, where the
+registers are. The plan's bound is 2% of the placed cell area; the
+denser placement puts registers closer together, so fewer groups cover
+them than on revision A's outline (1.79%) or the grade's (1.99%). The
+spare report gives both shares.
+
+Layout and checks
+~~~~~~~~~~~~~~~~~
+
+The derivative is laid out by revision A's flow in its own folders
+(``make compact-layout``), with flow/config_compact.mk on top of revision
+A's settings: the outline, the macro plan, the grade's capture regions,
+tap tree and spare cover, and setup repair after routing on failing paths
+only. Global routing must end without overflow before detailed routing
+starts. Beyond sign-off, setup must keep at least +0.30 ns at the slow
+corner (revision A's margin), and hold is met at every corner.

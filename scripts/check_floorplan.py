@@ -3,6 +3,7 @@
 
 import argparse
 import math
+import os
 import re
 import sys
 
@@ -159,10 +160,19 @@ def parse_section(design, section, body):
 
 
 def read_settings(path):
+    # A settings file that includes another from its own folder (the
+    # derivatives' configs include revision A's) takes that file's settings
+    # first and overrides them with its own.
     settings = {}
     with open(path) as stream:
         text = stream.read().replace("\\\n", " ")
         for line in text.splitlines():
+            included = re.match(r"\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+            if included:
+                settings.update(read_settings(os.path.join(os.path.dirname(path), included.group(1))))
+                continue
+            if re.match(r"\s*include\b", line):
+                raise ValueError(f"{path}: an include that the check can't follow: {line.strip()}")
             match = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)

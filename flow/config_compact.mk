@@ -1,0 +1,39 @@
+# Biarritz-SWI compact derivative on the stock flow: revision A's settings,
+# with the changes below
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Floorplan
+# The core is computed from the derivative's netlist, not frozen: standard
+# cells with scan flops and clock gates plus the macros over 60%.
+export CORE_UTILIZATION_TARGET = 0.60
+export FROZEN_CORE_SIZE =
+
+# Macros
+# At this width the model maps, two buffer columns and the east strip do
+# not fit side by side, so the five 256x32 macros stand in one column and
+# the logic takes the column between it and the maps.
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macro_place_compact.tcl
+export BUFFER_CHANNEL = 90
+export BUFFER_MARGIN_LEAST = 40
+
+# Capture flops
+export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/sram_capture.tcl
+export SRAM_CAPTURE_DEPTH = 20
+
+# Clock tree
+# The 90 MHz grade's tap tree, built for this placement
+export CLOCK_TAP_LEVELS = 4
+export CLOCK_TAP_CELL = sky130_fd_sc_hd__clkinv_16
+export CLOCK_TAP_CLEARANCE = 15
+export CLOCK_TAP_LEAST = 50
+export CLOCK_TAP_BALANCE = 0.1
+export CLOCK_TAP_DELAY = sky130_fd_sc_hd__buf_8
+export CLOCK_TAP_SPLIT = median
+export CLOCK_TAP_DELAY_MOST = 6
+
+# Spare cells
+export SPARE_COVER_GATES = 1
+
+# Repair after routing
+export ROUTED_SETUP_REPAIR_ARGS = $(SETUP_REPAIR_ARGS)
