@@ -131,3 +131,16 @@ grade90-equiv: $(GRADE90_SYNTH_NETLIST) $(GRADE90_EQ_DEF)
 
 grade90-equiv-synth: $(GRADE90_SYNTH_NETLIST)
 	tclsh tools/eqcheck.tcl netlist=$(GRADE90_SYNTH_NETLIST) out=build/grade90/eq/synth $(GRADE90_EQ_ARGS)
+
+# Equivalence of the derivative's placed and routed netlists with its RTL
+COMPACT_EQ_ARGS = sources=$(REVA1_SYNTH_DIR)/sources.txt hints=$(REVA1_SYNTH_DIR)/hints lanes=$(SYNTH_LANES) \
+    threads=$(SYNTH_THREADS) wall=$(EQ_WALL_S)
+
+.PHONY: compact-equiv compact-equiv-routed
+compact-equiv: $(REVA1_SYNTH_NETLIST)
+	$(COMPACT_MAKE) place
+	tclsh tools/eqcheck.tcl def=$(COMPACT_RESULTS)/3_place.def out=$(COMPACT)/eq/placed $(COMPACT_EQ_ARGS)
+
+compact-equiv-routed: $(REVA1_SYNTH_NETLIST)
+	$(COMPACT_MAKE) final
+	tclsh tools/eqcheck.tcl def=$(COMPACT_RESULTS)/6_final.def out=$(COMPACT)/eq/routed $(COMPACT_EQ_ARGS)
