@@ -426,3 +426,127 @@ come from the review of release 1.4.
        design, for revisions A, B, A1, B1 and the grade.
      - ``make spare-report``, ``make spare-report-ecos`` and
        ``make grade90-checks``
+
+Review of the compact derivative
+--------------------------------
+
+The plan of the compact derivative (specification, section Compact
+derivative) was read against the requirements before its first layout,
+with the derivative's floorplan and revision A's placement at hand. C1 to
+C11 are that review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Setup repair after routing on failing paths only (the grade's
+       setting) left revision A's netlist at +0.298 ns at sign-off, under
+       the +0.30 ns margin (run record clock-tree-2), and the derivative
+       has revision A1's netlist, whose comparator limit adder is not
+       split.
+     - serious as reported
+     - The derivative keeps few-cell repair after routing, because its
+       target asks that repair to touch few cells. The margin comes from
+       the layout instead: the derivative's global routes read +0.530 ns
+       at the slow corner where revision A's read +0.236 ns, on shorter
+       wires.
+     - sign-off's setup at ss and the count of cells that the repair after
+       routing changed (run record compact-closure)
+   * - C2
+     - Revision A's worst path, the line-buffer write data to the
+       tracker's wall-store gate enables (+0.393 ns), grows when the two
+       line buffers' data-in faces lie 483 um apart.
+     - moderate
+     - Measured rather than budgeted: the path keeps +1.841 ns on the
+       trial placement with ideal clocks.
+     - worst paths by class in run records compact-trial and
+       compact-closure
+   * - C3
+     - The trunk cannot cross line buffer 1 at the pin's row: the SRAMs'
+       obstructions fill met3 there and nearly all of met4, so the plan's
+       trunk over the macro on met4 does not exist.
+     - moderate
+     - The section says that the trunk's net runs round the macro through
+       a channel, about 1.3 mm against revision A's 0.95 mm, and gives
+       the estimate; the clock step holds the result.
+     - the clock step after the tree and after routing
+   * - C4
+     - The port-1 address budget of 900 um cannot be met: one register
+       drives all four maps, and the two top address bits lie on map 3's
+       south face and map 0's north face, 1,906 um apart.
+     - moderate
+     - The budget is now 1,300 um with the pin faces stated. The trial
+       placement measured 1,466.0 um to map 3, over it; the path has a
+       full cycle and is timed with the SRAM write side.
+     - scripts/sram_wires.tcl in run record compact-trial; sign-off's
+       setup at ss on the SRAM inputs
+   * - C5
+     - The plan gave no slot origin, so the met5 straps' alignment with
+       the top rested on nothing.
+     - moderate
+     - The straps keep revision A's heights from the die's south edge.
+       The integration notes give the rule for the top: the derivative's
+       south edge stands on the same phase of the 60 um strap grid as
+       revision A's.
+     - the integration notes; sign-off's static drop from the feed points
+   * - C6
+     - The second buffer channel might carry more horizontal wires than
+       it has tracks (estimate: 100 to 130 nets against about 96 met3
+       tracks).
+     - moderate
+     - Measured on the trial's global routes: no overflow, and the
+       tightest areas lie in the logic column and at the west mouth of
+       the third channel, not along the second.
+     - the global route's report and the congestion map (run records
+       compact-trial and compact-closure)
+   * - C7
+     - The maps' channels are 80.26 um wide after rounding, over the
+       80 um below which a whole channel is blocked, so only their east
+       mouths get blockages.
+     - minor
+     - Kept as in revision A, whose channels are the same; the section now
+       says so.
+     - the global route's report
+   * - C8
+     - Line buffer 0's south edge lay under a VPWR strap, which left the
+       strap without vias to met4 in the channel (17 missing vias).
+     - minor
+     - A buffer whose edge lies under a met5 strap moves one 6.9 um step
+       north. The floorplan now has no missing vias.
+     - the floorplan's grid log; sign-off's static drop
+   * - C9
+     - The wire budgets cited a run record that did not exist, folded
+       skew and setup into a rate per mm, allowed less than a legal
+       capture flop's distance on a 512x32, and understated the distance
+       from line buffer 0's port-1 flops to the remap lanes.
+     - minor
+     - The budgets are marked as estimates, the 512x32 read budget is
+       420 um, the remap distance is corrected (about 1,030 um), and run
+       record compact-trial gives the derivative's figures.
+     - run record compact-trial
+   * - C10
+     - The locked limits' comment quotes about 0.395 mm2 of cells and a
+       die of about 1,683 x 2,514 um, the specification 384,304.8 um2 and
+       1,679.00 x 2,510.56 um; the sign-off configuration carries no
+       setup goal.
+     - minor
+     - The comment gives the estimate made before synthesis, and the
+       goal's range holds both dies; the specification's figures are the
+       netlist's. The +0.30 ns margin is a target beyond sign-off, read
+       from sign-off's setup figure in the run record, so that SIGNOFF
+       PASS rests on the locked limits alone.
+     - sign-off's die area goal; run record compact-closure
+   * - C11
+     - Nothing supported the claim that the derivative needs fewer spare
+       groups than revision A (1.79%) or the grade (1.99%).
+     - moderate
+     - Measured instead of assumed: the trial placement's groups take
+       1.98% of the placed cell area, under the 2% bound by 0.02 points.
+       The small room is listed as open.
+     - the floorplan check's spares item and the spare report

@@ -1566,29 +1566,35 @@ u_model_map_1      N            10.12 to 693.22         1,295.46 to 1,712.00
 u_model_map_2      FS           10.12 to 693.22         798.66 to 1,215.20
 u_model_map_3      N            10.12 to 693.22         301.86 to 718.40
 u_record_fifo      FS           1,038.68 to 1,518.46    2,032.10 to 2,429.60
-u_line_buf_0       N            1,038.68 to 1,518.46    1,542.20 to 1,939.70
-u_line_buf_1       N            1,038.68 to 1,518.46    1,059.20 to 1,456.70
-u_row_buf_0        N            1,038.68 to 1,518.46    569.30 to 966.80
-u_row_buf_1        N            1,038.68 to 1,518.46    79.40 to 476.90
+u_line_buf_0       N            1,038.68 to 1,518.46    1,549.10 to 1,946.60
+u_line_buf_1       N            1,038.68 to 1,518.46    1,066.10 to 1,463.60
+u_row_buf_0        N            1,038.68 to 1,518.46    576.20 to 973.70
+u_row_buf_1        N            1,038.68 to 1,518.46    86.30 to 483.80
 =================  ===========  ======================  =====================
 
 Every macro's top edge lies 0.8 um above a multiple of 6.9 um, as in
-revision A. The regions between and around them:
+revision A. A buffer whose edge would lie under a met5 strap moves one
+6.9 um step north, because the strap then gets no vias to met4 on the
+channel's side: line buffer 0's south edge fell on a VPWR strap (17
+missing vias in the floorplan), and the buffers below it follow. The
+regions between and around them:
 
 * Model-map column, flush with the west core edge and centred north to
   south, as in revision A: 80 um channels. Port 1 (data out on the north
   face in N), which the comparator reads, faces across the first channel
   (maps 0 and 1, y 1,712 to 1,792) and the third (maps 2 and 3, y 718 to
   799); port 0, which APB reads and writes, of maps 1 and 2 shares the
-  second, and that of maps 0 and 3 faces the 291 um free ends. Port 1's
-  address pins lie on the east face, toward the logic column; port 0's on
-  the west face, by the core edge, as in revision A.
+  second, and that of maps 0 and 3 faces the 291 um free ends. Most of
+  port 1's address pins lie on the east face, toward the logic column
+  (addr1[2] to addr1[6] and csb1; addr1[0] and addr1[1] on the face with
+  the data out, addr1[7] and addr1[8] on the other); port 0's lie on the
+  west face, by the core edge, as in revision A.
 * Logic column, x 693.22 to 1,038.68 (345.5 um), the full core height.
   The core's centre (839.5, 1,255.3) lies in it, so pix_clk's trunk ends
   in logic, not over a macro.
-* Buffer column, 150.4 um from the east core edge: channels of 92.4,
+* Buffer column, 150.4 um from the east core edge: channels of 85.5,
   85.5, 92.4 and 92.4 um north to south, and margins of 70.1 um (north)
-  and 68.5 um (south). In N, a buffer's port 0 (data in and out on the
+  and 75.4 um (south). In N, a buffer's port 0 (data in and out on the
   south face, address and controls on the west face) faces south and
   west, and its port 1 (data out on the north face, address on the east
   face) faces north and east. The FIFO stands in FS so that its port-1
@@ -1604,9 +1610,11 @@ regions of flow/sram_capture.tcl (20 um deep beyond the 10 um halo): FIFO
 port 1 and line buffer 0 port 1 in the first; line buffer 0 port 0 and
 line buffer 1 port 1 in the second; line buffer 1 port 0 and row buffer 0
 port 1 in the third; row buffer 0 port 0 and row buffer 1 port 1 in the
-fourth; row buffer 1 port 0 in the south margin. Channel mouths get soft
-blockages as in revision A, and the 80 um channels of the maps one over
-their whole length.
+fourth; row buffer 1 port 0 in the south margin. Channel mouths that open
+into the core get soft blockages as in revision A. The maps' channels are
+80.26 um wide after rounding, just over the 80 um below which revision A's
+rule blocks a whole channel, so they get blockages at their east mouths
+only, as revision A's do.
 
 Where the logic sits, by the data flow:
 
@@ -1617,8 +1625,11 @@ Where the logic sits, by the data flow:
   the line-buffer writes and the remap's start meet.
 * Remap lanes: the logic column west of line buffer 1 and row buffer 0,
   around the centre row, reading the line buffers' capture flops in the
-  three channels beside them (at most the buffer's 480 um width away) and
-  writing row buffer 0 and 1's port 0 by the west and south faces.
+  three channels beside them and writing row buffer 0 and 1's port 0 by
+  the west and south faces. Line buffer 0's port-1 flops lie in the first
+  channel, about 1,030 um from lanes at the centre row (520 um in revision
+  A); those reads load window registers directly, so the path has a full
+  cycle with little logic.
 * Stitcher and row output: the logic column and the channels beside the
   row buffers, reading both row-buffer ports; the row output's skid buffer
   in the east strip by the m_row pins (y 885 to 1,235).
@@ -1634,9 +1645,10 @@ Where the logic sits, by the data flow:
 Wire budgets
 ~~~~~~~~~~~~
 
-Estimated from revision A's placement and timing; scripts/sram_wires.tcl
-measures both layouts (run record compact-trial). Lengths are Manhattan
-distances between pin centres on the placed design.
+The budgets below are estimates from revision A's placement and timing;
+scripts/sram_wires.tcl measures both layouts, and run record compact-trial
+gives the derivative's figures. Lengths are Manhattan distances between
+pin centres on the placed design.
 
 Half-cycle SRAM reads. A line-buffer or model read has 6.667 - 0.4 =
 6.267 ns from the falling edge to its capture flop, wire included, of
@@ -1647,18 +1659,22 @@ map 3's port 0 with 1,238.7 um from pin to flop on the placed design, kept
 2.078 ns at sign-off (run record release-1.3), so about 3 ns went on some
 1.24 mm of buffered wire, skew and setup, 2.4 ns a mm. The derivative
 holds every capture flop within 30 um of its face, along the span of its
-data-out pins (195 um on a 256x32, 389 um on a 512x32). The budget is
-400 um from pin to flop, about 1 ns at revision A's rate, leaving some
-4 ns of the half cycle.
+data-out pins (195 um on a 256x32, 389 um on a 512x32), so a legal flop
+can stand up to about 420 um from its pin on a 512x32. The budget is
+250 um on a 256x32 and 420 um on a 512x32, about 1 ns at revision A's
+rate. That rate folds skew and setup into a figure per mm, so the 4 ns
+it leaves of the half cycle is an estimate.
 
 Model-map paths to the comparator. The maps' port-1 capture flops feed the
 comparator's own model flops through wire alone, a stage of its own
 (section Comparator). That stage has 13.333 - 0.4 ns less clock to output,
 setup and skew, about 11 ns; revision A's longest was 905.9 um (map 2).
 The budget is 1,200 um, from the far end of a map's channel across the
-logic column. The port-1 address, from the comparator to the maps' east
-faces, has a full cycle to the macro's setup; revision A's longest was
-1,722.9 um, and the derivative's budget is 900 um. APB's port-0 reads
+logic column. The port-1 address, from one register of the comparator to all four
+maps, has a full cycle to the macro's setup; revision A's longest was
+1,722.9 um. Its two top bits lie on map 3's south face and map 0's north
+face, 1,906 um apart, so whatever the driver's place one of them is at
+least 953 um away; the budget is 1,300 um. APB's port-0 reads
 cross from the register file at the north edge to map 3's capture flops
 and back, one registered stage each way in the pixel domain, as in
 revision A (2,486 um to map 3's address pins there).
@@ -1679,7 +1695,9 @@ straps every 30 um and met5 straps shared with the top, a VPWR and VGND
 pair every 60 um, 3.2 um wide, the first VPWR strap 30 um above the core's
 south edge. The core inset is revision A's, so the straps stand at the
 same heights from the die's south edge as revision A's (the first at
-40.88 um), and the top's straps align with both outlines. The derivative
+40.88 um). They align with the top's straps when the derivative's south
+edge stands on the same phase of the top's 60 um strap grid as revision
+A's would (Biarritz-SWI integration notes). The derivative
 has 41 pairs, 1,679 um long, fed at their west and east ends
 (signoff/power_sources_compact.toml, written by ``make compact-power-sources``
 from its floorplan). Static drop must be at most 3% per rail, with the
@@ -1691,12 +1709,21 @@ Clock tree
 ~~~~~~~~~~
 
 pix_clk enters at the middle of the east edge, (1,679.0, 1,255.3). Its
-trunk, revision A's, runs along the pin's row to the core's centre, over
-line buffer 1 on met4, which the SRAMs leave free (their obstructions stop
-at met3). Below it stands the grade's tap tree (section Layout of the
+trunk, revision A's, has a clock inverter inside the pin and one at the
+core's centre, on the pin's row, which crosses line buffer 1. The SRAMs'
+obstructions fill met3 at that row and nearly all of met4, so the trunk's
+net runs round the macro through the channel north or south of it: about
+1.3 mm of wire against revision A's 0.95 mm, by estimate some 0.1 ns more
+on the trunk. Below it stands the grade's tap tree (section Layout of the
 grade): four levels of clock inverters, 16 taps at the medians of their
 sinks, each tap's tree built below it, early taps padded with buf_8
-cells. The farthest sinks, at the west corners, lie 2,073 um from the
+cells. The builder hangs each macro clock pin off its tap's tree by a
+couple of buffers while the registers behind clock gates sit deeper, so
+a macro pin more than 0.3 ns before the latest register gets up to four
+clkbuf_2 cells in front of it (flow/clock_macro_pins.tcl). In the first
+layout with the derivative's flow constraints, the record FIFO's write
+clock came 0.90 ns before the latest register, over the skew bound. The
+farthest sinks, at the west corners, lie 2,073 um from the
 centre in Manhattan distance against revision A's 2,404 um, so the tree
 reaches them with less wire than revision A's or the grade's. The
 derivative is held to the project's 3.35 ns of insertion delay and 0.7 ns
@@ -1714,10 +1741,12 @@ full groups within 140 um of every register (95 um in the APB slave,
 27 um of the register file's registers and gates. They are placed after
 global placement among the registers, so they stand in the logic column,
 the channels, the east strip and the map column's ends, where the
-registers are. The plan's bound is 2% of the placed cell area; the
-denser placement puts registers closer together, so fewer groups cover
-them than on revision A's outline (1.79%) or the grade's (1.99%). The
-spare report gives both shares.
+registers are. The plan's bound is 2% of the placed cell area, against
+1.79% for revision A and 1.99% for the grade. The registers stand in more
+separate places here (the logic column, the channels, the east strip and
+the map column's ends), each of which needs groups of its own, so the
+derivative's share is measured, not assumed: the floorplan check holds
+it on the placed design, and the spare report gives both shares.
 
 Layout and checks
 ~~~~~~~~~~~~~~~~~

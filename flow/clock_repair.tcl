@@ -6,6 +6,9 @@ source $::env(PROJECT_ROOT)/flow/clock_leaves.tcl
 if { [info exists ::env(CLOCK_TAP_BALANCE)] } {
   source $::env(PROJECT_ROOT)/flow/clock_taps.tcl
 }
+if { [info exists ::env(CLOCK_MACRO_BALANCE)] } {
+  source $::env(PROJECT_ROOT)/flow/clock_macro_pins.tcl
+}
 
 # The SDC counts port delays from the mean clock arrival at the registers,
 # which exists only now, so it is read again before any repair.

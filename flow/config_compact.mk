@@ -31,6 +31,14 @@ export CLOCK_TAP_BALANCE = 0.1
 export CLOCK_TAP_DELAY = sky130_fd_sc_hd__buf_8
 export CLOCK_TAP_SPLIT = median
 export CLOCK_TAP_DELAY_MOST = 6
+# Macro clock pins more than 0.3 ns before the latest register get up to
+# four clkbuf_2 cells in front of them (flow/clock_macro_pins.tcl): in the
+# first layout with the derivative's flow constraints the record FIFO's
+# write clock came 0.90 ns before the latest register, over the 0.7 ns
+# skew bound.
+export CLOCK_MACRO_BALANCE = 0.3
+export CLOCK_MACRO_DELAY = sky130_fd_sc_hd__clkbuf_2
+export CLOCK_MACRO_DELAY_MOST = 4
 
 # Spare cells
 export SPARE_COVER_GATES = 1

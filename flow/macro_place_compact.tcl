@@ -95,13 +95,29 @@ if { $margin < $::env(BUFFER_MARGIN_LEAST) } {
   utl::error FLW 923 [format "Only %.1f um between the buffer column and the core edges; the core is too short." \
     $margin]
 }
-set top [expr { $core_top - $margin }]
-foreach inst $buffers orientation {MX R0 R0 R0 R0} {
-  put $inst $buffer_x $top $orientation
-  set top [expr { $top - $buffer_height - $buffer_channel }]
+# A macro edge under a met5 strap leaves that strap without vias to met4 on
+# the channel's side, so such a macro moves one grid step north. The straps
+# are those of flow/pdn.tcl: 3.2 um wide, VPWR every 60 um from 30 um above
+# the core's south edge and VGND 30 um above each.
+proc under_strap { y core_bottom } {
+  set phase [expr { fmod($y - $core_bottom - 30.0, 30.0) }]
+  if { $phase < 0 } { set phase [expr { $phase + 30.0 }] }
+  expr { $phase < 1.6 + 1.0 || $phase > 30.0 - 1.6 - 1.0 }
 }
-utl::info FLW 924 [format "Logic column %.1f um wide between the model maps and the buffer column, margins %.1f um." \
-  [expr { $buffer_x - $column_right }] $margin]
+
+set top [expr { $core_top - $margin }]
+set nudged 0
+foreach inst $buffers orientation {MX R0 R0 R0 R0} {
+  set grid_top [top_on_grid $top]
+  if { [under_strap $grid_top $core_bottom] || [under_strap [expr { $grid_top - $buffer_height }] $core_bottom] } {
+    set top [expr { $grid_top + 6.9 }]
+    incr nudged
+  }
+  put $inst $buffer_x $top $orientation
+  set top [expr { [top_on_grid $top] - $buffer_height - $buffer_channel }]
+}
+utl::info FLW 924 [format "Logic column %.1f um wide between the model maps and the buffer column, margins %.1f um, %d buffers moved off a strap." \
+  [expr { $buffer_x - $column_right }] $margin $nudged]
 
 # Soft blockages at channel mouths
 # Wherever two macros face each other across a channel, both ends of the

@@ -1,8 +1,8 @@
 """Congestion map of a global route, from the router's route guides.
 
 Each gcell's use on a layer is the number of nets whose guide covers it
-there; its capacity is the tracks that cross it, none on met1 to met3 in a
-gcell that lies wholly over a macro. The picture shows, per gcell, the higher of the horizontal
+there; its capacity is the tracks that cross it, none in a gcell that lies
+wholly over an SRAM, whose obstructions fill met1 to met4. The picture shows, per gcell, the higher of the horizontal
 (met1 and met3) and vertical (met2 and met4) shares; power straps and
 pin blockages are not counted against capacity.
 """
@@ -18,7 +18,7 @@ import numpy
 PITCH_UM = {"met1": 0.34, "met2": 0.46, "met3": 0.68, "met4": 0.92}
 HORIZONTAL = ("met1", "met3")
 VERTICAL = ("met2", "met4")
-BLOCKED_OVER_MACROS = ("met1", "met2", "met3")
+BLOCKED_OVER_MACROS = ("met1", "met2", "met3", "met4")
 
 
 def read_def(path):
