@@ -134,11 +134,22 @@ power-sources: $(RESULTS)/2_floorplan.odb
 	@echo "$(POWER_SOURCES) matches the floorplan."
 
 # Whole sign-off run on the routed design
+# Each sign-off run's time and peak memory go into a file beside its
+# folder, which the run empties; the release schedules the runs by them.
 SIGNOFF_OUT := $(BUILD)/signoff
+signoff_timed = mkdir -p $(dir $(1)) && /usr/bin/time -f 'elapsed %e s, peak %M kB' -o $(1)
 
-.PHONY: signoff-full
+.PHONY: signoff-full signoff-times
 signoff-full: $(FINAL_DEF) $(RESULTS)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/biarritz_swi -j $(NUM_CORES)
+	$(call signoff_timed,$(SIGNOFF_OUT)/biarritz_swi.time) \
+	  signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/biarritz_swi -j $(NUM_CORES)
+
+signoff-times:
+	@for file in $(SIGNOFF_OUT)/biarritz_swi.time $(REVB)/signoff.time $(REVA1)/signoff.time \
+	    $(GRADE90)/signoff/biarritz_swi.time $(REVB1)/signoff.time $(COMPACT)/signoff/biarritz_swi.time; do \
+	  test -s $$file || { echo "no time record $$file"; exit 1; }; \
+	  echo "$$file: $$(cat $$file)"; \
+	done
 
 # Worst paths of the signed-off layout: setup at the slow corner and hold at
 # the fast one, in both modes, from the sign-off run's database and
@@ -349,29 +360,31 @@ ci:
 # of its routed design run; revisions B and A1 are made by their ECOs on
 # revision A's routed database, and revision B1 by revision A1's ECO on
 # revision B's, and go the same way; the 90 MHz grade is laid out from its
-# own RTL and signed off on its own limits; the hand-off views of all five
-# come last. Each step runs even when an earlier one failed.
-SIGNOFF_STEPS := layouts signoff-runs worst-paths check-final clock-paths clock-stage-fails reva1-scan-sim check-floorplan \
-  check-floorplan-fails spare-report spare-report-ecos spare-reach apb-cross apb-cross-fails reva1-counters reva1-counters-fails \
-  revb-check reva1-eco-fails revb1-counters revb1-counters-fails revb1-check revb1-eco-fails tracker-loop tracker-loop-fails \
-  grade90-sdc grade90-design grade90-check-final grade90-checks grade90-counters grade90-equiv \
-  handoff handoff-check handoff-check-fails
+# own RTL and signed off on its own limits, and so is the compact
+# derivative; the hand-off views of all six come last. Each step runs even
+# when an earlier one failed.
+SIGNOFF_STEPS := layouts signoff-runs signoff-times worst-paths check-final clock-paths clock-stage-fails reva1-scan-sim \
+  check-floorplan check-floorplan-fails spare-report spare-report-ecos spare-reach apb-cross apb-cross-fails reva1-counters \
+  reva1-counters-fails revb-check reva1-eco-fails revb1-counters revb1-counters-fails revb1-check revb1-eco-fails tracker-loop \
+  tracker-loop-fails grade90-sdc grade90-design grade90-check-final grade90-checks grade90-counters grade90-equiv \
+  $(COMPACT_SIGNOFF_STEPS) handoff handoff-check handoff-check-fails
 
 .PHONY: signoff layouts signoff-runs
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
 
-# The five layouts are built one after the other. The sign-off runs then
+# The six layouts are built one after the other. The sign-off runs then
 # go two at a time, five threads each: revisions A and B, then revision A1
-# and the 90 MHz grade; revision B1 follows alone on ten. With three side by
-# side, a release run ran out of the machine's 47 GB of memory and revision
-# A1's run was killed (run record release-1.3).
+# and the 90 MHz grade, then revision B1 and the compact derivative. With
+# three side by side, a release run ran out of the machine's 47 GB of
+# memory and revision A1's run was killed (run record release-1.3).
 layouts:
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory revb
 	$(MAKE) --no-print-directory reva1
 	$(MAKE) --no-print-directory revb1
 	$(MAKE) --no-print-directory grade90-layout
+	$(MAKE) --no-print-directory compact-layout
 
 SIGNOFF_RUN_CORES := 5
 
@@ -380,7 +393,8 @@ signoff-runs:
 	$(MAKE) --no-print-directory -k -j 2 signoff-full revb-signoff NUM_CORES=$(SIGNOFF_RUN_CORES) || status=1; \
 	$(MAKE) --no-print-directory -k -j 2 reva1-signoff grade90-signoff REVA1_SIGNOFF_CORES=$(SIGNOFF_RUN_CORES) \
 	  NUM_CORES=$(SIGNOFF_RUN_CORES) || status=1; \
-	$(MAKE) --no-print-directory revb1-signoff REVB1_SIGNOFF_CORES=$$(($(SIGNOFF_RUN_CORES) * 2)) || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 revb1-signoff compact-signoff REVB1_SIGNOFF_CORES=$(SIGNOFF_RUN_CORES) \
+	  NUM_CORES=$(SIGNOFF_RUN_CORES) || status=1; \
 	exit $$status
 
 # Scan shift, four-state reset and APB crossing simulations

@@ -3,7 +3,7 @@
 # into another's view. The SRAMs have typical views only, so their part of
 # the slow and fast timing is an estimate, scaled by the corner's derates.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_REVS := revA revB revA1 grade90 revB1
+HANDOFF_REVS := revA revB revA1 grade90 revB1 compact
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES := func shift
 VIEW_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
@@ -31,16 +31,19 @@ HANDOFF_RESULTS_revB ?= $(REVB_RESULTS)
 HANDOFF_RESULTS_revA1 ?= $(BUILD)/reva1/eco/results
 HANDOFF_RESULTS_grade90 ?= $(BUILD)/grade90/flow/results/sky130hd/biarritz_swi/base
 HANDOFF_RESULTS_revB1 ?= $(BUILD)/revb1/eco/results
+HANDOFF_RESULTS_compact ?= $(BUILD)/compact/flow/results/sky130hd/biarritz_swi/base
 HANDOFF_SDC_revA ?= constraints
 HANDOFF_SDC_revB ?= constraints/revb
 HANDOFF_SDC_revA1 ?= constraints
 HANDOFF_SDC_grade90 ?= constraints/grade90
 HANDOFF_SDC_revB1 ?= constraints/revb
+HANDOFF_SDC_compact ?= constraints
 HANDOFF_SIGNOFF_revA ?= $(BUILD)/signoff/biarritz_swi
 HANDOFF_SIGNOFF_revB ?= $(BUILD)/revb/signoff
 HANDOFF_SIGNOFF_revA1 ?= $(BUILD)/reva1/signoff
 HANDOFF_SIGNOFF_grade90 ?= $(BUILD)/grade90/signoff/biarritz_swi
 HANDOFF_SIGNOFF_revB1 ?= $(BUILD)/revb1/signoff
+HANDOFF_SIGNOFF_compact ?= $(BUILD)/compact/signoff/biarritz_swi
 HANDOFF_ECO_revB := eco/revb.tcl
 HANDOFF_ECO_revA1 := eco/reva1.tcl
 HANDOFF_ECO_revB1 := eco/reva1.tcl
@@ -49,6 +52,7 @@ handoff_title_revB := revision B
 handoff_title_revA1 := revision A1
 handoff_title_grade90 := 90 MHz grade
 handoff_title_revB1 := revision B1
+handoff_title_compact := compact derivative
 
 # Names that the Makefile's checks of revision A use
 VIEWS := $(HANDOFF)/revA
