@@ -199,7 +199,7 @@ compact-sram-wires: $(COMPACT_RESULTS)/3_place.odb
 # Spread of the tree stage over three placements of the netlist: the
 # layout's own density and two others, each laid out to the tree in a
 # folder of its own
-COMPACT_SPREAD_DENSITIES := 0.50 0.60
+COMPACT_SPREAD_DENSITIES := 0.55 0.65
 
 .PHONY: compact-tree-spread
 compact-tree-spread: $(COMPACT_RTL_FILES)
@@ -209,8 +209,8 @@ compact-tree-spread: $(COMPACT_RTL_FILES)
 	  $(COMPACT_MAKE) FLOW=$(COMPACT)/spread-$$density PLACE_DENSITY=$$density -k cts >> $(COMPACT)/spread-$$density.log 2>&1 || true; \
 	  echo "density $$density: $$(grep -h '^pix_clk:' $(COMPACT)/spread-$$density/clock/tree.log)"; \
 	done
-	echo "density 0.55 (the layout): $$(grep -h '^pix_clk:' $(COMPACT_FLOW)/clock/tree.log)"
+	echo "the layout's density: $$(grep -h '^pix_clk:' $(COMPACT_FLOW)/clock/tree.log)"
 
 # What the release runs of the derivative beyond its layout and sign-off
 COMPACT_SIGNOFF_STEPS := compact-sdc compact-design compact-check-final compact-checks compact-counters \
-  compact-tracker-loop compact-outline compact-outline-fails compact-equiv
+  compact-tracker-loop compact-outline compact-outline-fails compact-equiv compact-equiv-synth
