@@ -144,3 +144,9 @@ compact-equiv: $(REVA1_SYNTH_NETLIST)
 compact-equiv-routed: $(REVA1_SYNTH_NETLIST)
 	$(COMPACT_MAKE) final
 	tclsh tools/eqcheck.tcl def=$(COMPACT_RESULTS)/6_final.def out=$(COMPACT)/eq/routed $(COMPACT_EQ_ARGS)
+
+# The derivative's synthesized netlist against its RTL; sign-off's equiv
+# check proves its routed netlist equal to this one, register by register
+.PHONY: compact-equiv-synth
+compact-equiv-synth: $(REVA1_SYNTH_NETLIST)
+	tclsh tools/eqcheck.tcl netlist=$(REVA1_SYNTH_NETLIST) out=$(COMPACT)/eq/synth $(COMPACT_EQ_ARGS)
