@@ -46,6 +46,29 @@ scan_in            in    8      --          north  Chains 0 to 6 on pix_clk, cha
 scan_out           out   8      --          north  Tied low until the chains are stitched
 =================  ====  =====  ==========  =====  ===============================================
 
+Outline and pin positions
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stream pins and pix_clk lie on the east edge at a 10 um pitch on met3,
+north to south in the crossbar's order: the m_def group, a free slot, the
+s_pix group, a free slot, pix_clk at the edge's midpoint, a free slot and
+the m_row group. pclk, the resets, APB and scan lie on the north edge on
+met2, centred, in the order of the table above. The compact derivative
+keeps this order and pitch in its smaller outline. Positions are pin
+centres in um from the die's lower-left corner:
+
+============================  ======================  ==============  =========  ==============  ==================
+Level                         Die                     m_def_tvalid    pix_clk    m_row_tdata[0]  North pins
+============================  ======================  ==============  =========  ==============  ==================
+Revisions A and A1, grade     1,943.04 x 2,907.68     y 2,183.84      1,453.84   1,083.84        x 456.5 to 1,486.5
+Compact derivative            1,679.00 x 2,510.56     y 1,985.28      1,255.28   885.28          x 324.5 to 1,354.5
+============================  ======================  ==============  =========  ==============  ==================
+
+Revisions B and B1 move the m_def group to the south end of the east edge
+(Biarritz-SWI integration notes, section Pin order). Every level's
+hand-off folder holds its pin list with each pin's edge, layer and
+position.
+
 Pixel stream
 ~~~~~~~~~~~~
 
@@ -180,6 +203,8 @@ pix_rst_n ends                              s_pix_tuser starts a frame at once.
 ==========================================  ==========================================================================
 
 Revision B has revision A's outcome in every case, and revision B1
-revision A1's. The 90 MHz grade has revision A1's outcome in every case. Its tracker takes
+revision A1's. The compact derivative has revision A1's RTL, so it has
+revision A1's outcome in every case and revision A1's timing of every
+event. The 90 MHz grade has revision A1's outcome in every case. Its tracker takes
 a row end one cycle after revision A does, which the free order above
 allows.

@@ -23,6 +23,9 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 repair_design_helper
 repair_timing_helper {*}$::env(SETUP_REPAIR_ARGS)
 buffer_bare_inputs $::env(PORT_BUFFER)
+if { [info exists ::env(BUFFER_BARE_OUTPUTS)] } {
+  source $::env(PROJECT_ROOT)/flow/port_outputs.tcl
+}
 detailed_placement
 check_placement -verbose -report_file_name $::env(FLOW_REPORTS)/cts_placement.rpt
 estimate_parasitics -placement

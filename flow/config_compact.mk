@@ -52,5 +52,11 @@ export CLOCK_MACRO_DELAY_MOST = 4
 # Spare cells
 export SPARE_COVER_GATES = 1
 
+# Ports
+# Every output port gets a buffer of its own after the tree
+# (flow/port_outputs.tcl): in the third layout the last flop of scan
+# chain 6 stood beside its pin and drove it on a net that feeds logic too.
+export BUFFER_BARE_OUTPUTS = 1
+
 # Repair after routing
 export ROUTED_SETUP_REPAIR_ARGS = $(SETUP_REPAIR_ARGS)
