@@ -20,8 +20,9 @@ Hand-off views
 --------------
 
 ``make handoff`` writes one folder for each revision, build/handoff/revA,
-build/handoff/revB, build/handoff/revA1, build/handoff/revB1 and, for the
-90 MHz grade, build/handoff/grade90. Every file is made from that
+build/handoff/revB, build/handoff/revA1, build/handoff/revB1, and for the
+90 MHz grade and the compact derivative build/handoff/grade90 and
+build/handoff/compact. Every file is made from that
 revision's routed layout, and every corner in a session of its own.
 
 ==================================  ==============================================================
@@ -367,6 +368,59 @@ standard cells, with the macros taken at 4.8 mW per 256x32 and 6.0 mW per
 Spare cells. 70 full and 50 near groups, 1,450 cells and 9,334 um2 (1.83%
 of the cell area). The plan is revision A's, with the clock gates covered
 as registers are.
+
+Compact derivative
+------------------
+
+The compact derivative has revision A1's function, registers and firmware
+in a smaller outline, 1,679.00 x 2,510.56 um (4.215 mm2, three quarters of
+revision A's die). Its sign-off level is biarritz_swi_compact, its hand-off
+folder build/handoff/compact, and ``make compact-layout`` builds it. It
+keeps revision A's edges, layers, pin order and pitch, with the positions
+that the smaller die gives (Biarritz-SWI interface, section Outline and
+pin positions): pix_clk at the middle of the east edge, y = 1,255.28 um,
+the m_def group from y = 1,985.28 um down, and the 104 north pins centred
+on x = 839.5 um.
+
+Power. The met5 straps keep revision A's pitch and width and their height
+above the die's south edge: the first VPWR strap at y = 40.88 um, the last
+VGND strap at y = 2,470.88 um, 41 of each, fed at their west and east
+ends, x = 1.0 and 1,678.0 um (signoff/power_sources_compact.toml). They line up with the top's straps
+when the top places the derivative's south edge on the same phase of its
+60 um strap grid as revision A's would be.
+
+Views and constraints. The derivative's timing differs from revision
+A1's, so a top uses the views of build/handoff/compact, never revision A's
+or A1's. Its constraints are revision A's files, resolved on the
+derivative's own layout, so its port delays carry its own clock arrivals.
+Its sign-off figures, both modes at each corner (run record
+compact-closure, layout r4):
+
+======  =============  ===================  =====================
+Mode    Corner         Worst setup slack    Worst hold slack
+======  =============  ===================  =====================
+func    ss_100C_1v60   0.457 ns             0.291 ns
+func    tt_025C_1v80   5.355 ns             0.205 ns
+func    ff_n40C_1v95   5.522 ns             0.094 ns
+shift   ss_100C_1v60   7.174 ns             0.291 ns
+shift   tt_025C_1v80   9.991 ns             0.205 ns
+shift   ff_n40C_1v95   11.119 ns            0.094 ns
+======  =============  ===================  =====================
+
+Clock. pix_clk's tree is the grade's tap tree, so at the slow corner the
+mean register arrival is 2.792 ns (1.581 ns at the typical corner and
+1.073 ns at the fast one), the insertion delay 2.964 ns and the skew
+0.347 ns over 8,665 clock pins. pclk reaches its registers 0.731 ns after
+its pin at the slow corner.
+
+Power and drop. 96.27 mW on the workload at the typical corner, 25.18 mW
+of it in standard cells, with the macros at 4 and 5 mW. The static drop is
+0.14% on VPWR (2.59 mV) and 0.13% on VGND (2.34 mV).
+
+Spare cells. 64 full and 49 near groups, 1,352 cells and 8,669.6 um2:
+1.96% of the placed cell area, which the 2% bound counts, and 1.79% of
+the routed. The plan is revision A's with the clock gates covered, as in
+the grade, so the derivative takes metal-only changes as revision A does.
 
 Estimates
 ---------

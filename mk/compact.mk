@@ -113,6 +113,18 @@ compact-classes-cts: $(COMPACT_RESULTS)/4_cts.odb
 	  || { tail -5 $(COMPACT_FLOW)/classes_cts.log; exit 1; }
 	cat $(COMPACT_FLOW)/reports/classes_cts.txt
 
+# The same on the routed layout, with the sign-off extraction
+COMPACT_SPEF_SLOW := $(COMPACT)/handoff/revA/biarritz_swi_ss_100C_1v60.spef
+
+.PHONY: compact-classes-routed
+compact-classes-routed: $(COMPACT_RTL_FILES)
+	$(COMPACT_MAKE) $(COMPACT_SPEF_SLOW)
+	CLASSES_ODB=$(COMPACT_RESULTS)/6_final.odb CLASSES_LIBS="$(COMPACT_SLOW_LIBS)" CLASSES_SDC=constraints/func.sdc \
+	  CLASSES_RC=$(COMPACT_RC) CLASSES_SPEF=$(COMPACT_SPEF_SLOW) CLASSES_REPORT=$(COMPACT_FLOW)/reports/classes_routed.txt \
+	  $(OPENROAD_EXE) -threads $(NUM_CORES) -exit scripts/path_classes.tcl > $(COMPACT_FLOW)/classes_routed.log 2>&1 \
+	  || { tail -5 $(COMPACT_FLOW)/classes_routed.log; exit 1; }
+	cat $(COMPACT_FLOW)/reports/classes_routed.txt
+
 # Counter test of the register unit on the derivative's RTL, with revision
 # A1's expectation
 .PHONY: compact-counters

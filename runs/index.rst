@@ -338,3 +338,33 @@ means the stage did not produce that figure.
      - 0
      - B, A1, B1 and the grade SIGNOFF PASS; A open on two goals
      - release-1.5
+   * - compact derivative trial, revision A1's netlist at 60%
+     - 174305a
+     - global routes
+     - +0.161 (global routes)
+     - 0
+     - +0.094
+     - 0
+     - --
+     - 61.4% placed; spares 1.98%
+     - compact-trial
+   * - compact derivative r1 to r3
+     - 964a10e, 74ec0bf
+     - routed, sign-off (r2, r3)
+     - +0.559 (r2), +0.514 (r3)
+     - 0
+     - +0.085 (r2), +0.094 (r3)
+     - 0
+     - 0
+     - r2 PASS, spares 2.15%; r3 FAIL on one port buffer
+     - compact-closure
+   * - compact derivative r4
+     - f89fa29
+     - routed, GDS, sign-off, views
+     - +0.457
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks; spares 1.96%; die 4.215 mm2
+     - compact-closure

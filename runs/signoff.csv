@@ -32,6 +32,22 @@ biarritz_swi_90,setup_slack_ns,0.661387
 biarritz_swi_90,synth_cells,29494
 biarritz_swi_90,timed_endpoints,42990
 biarritz_swi_90,wire_length_um,2.56216e+06
+biarritz_swi_compact,bench_input_stall_cycles,0
+biarritz_swi_compact,bench_row_cycles,280
+biarritz_swi_compact,bench_row_latency_cycles,196
+biarritz_swi_compact,cell_area_um2,484493
+biarritz_swi_compact,core_area_um2,4.12832e+06
+biarritz_swi_compact,die_area_um2,4.21523e+06
+biarritz_swi_compact,excepted_endpoints,2712
+biarritz_swi_compact,exceptions,14
+biarritz_swi_compact,hold_slack_ns,0.094268
+biarritz_swi_compact,max_delays_ns,13.333
+biarritz_swi_compact,period_ns,13.333
+biarritz_swi_compact,power_mw,96.272
+biarritz_swi_compact,setup_slack_ns,0.456746
+biarritz_swi_compact,synth_cells,27480
+biarritz_swi_compact,timed_endpoints,41361
+biarritz_swi_compact,wire_length_um,2.3811e+06
 biarritz_swi_reva1,bench_input_stall_cycles,0
 biarritz_swi_reva1,bench_row_cycles,280
 biarritz_swi_reva1,bench_row_latency_cycles,196
