@@ -102,6 +102,41 @@ The run took 970 s on 8 threads with a peak of 8.4 GB; r3's took 974 s
 and 8.4 GB. The same settings laid out twice, in a folder of their own
 and in the derivative's, gave the same final DEF (sha256 0bf292b9...).
 
+Congestion at global routing
+----------------------------
+
+.. figure:: ../doc/images/congestion_compact.png
+   :width: 300
+   :alt: Congestion map of the compact derivative at global routing
+
+   Compact derivative, layout r4 (``make doc/images/congestion_compact.png``):
+   1.26% of the gcells over their tracks. The hot gcells lie in the logic
+   column beside line buffer 1 and the south half of line buffer 0, where
+   the remap lanes and the tracker meet, and at the west face of row
+   buffer 0. The four buffer channels and the south margin (horizontal
+   bands between the right-hand macros) stay mostly under 80%, and so do
+   the three model-map channels on the left. The east-edge channel, the
+   150 um strip east of the buffer column that carries the stream pins,
+   their port registers and skid buffers, is the lightest part of the
+   core.
+
+.. figure:: ../doc/images/congestion.png
+   :width: 340
+   :alt: Congestion map of revision A at global routing
+
+   Revision A, its released layout rebuilt to global routing (``make
+   doc/images/congestion.png``): 0.69% of the gcells over their tracks,
+   most of them in the 60 um channel between the model-map column and the
+   buffer columns and in the remap channel between the line and row
+   buffers. Its east-edge channel is as light as the derivative's.
+
+Both maps count nets per gcell from the router's guides against the
+tracks of met1 and met3 (horizontal) and met2 and met4 (vertical), none
+in a gcell wholly over an SRAM, and show the higher of the two shares;
+blue is empty, green half full, yellow 80%, red full or over. Power
+straps are not counted against capacity, so the maps read somewhat low
+where the met4 straps run.
+
 The derivative beside revision A1
 ---------------------------------
 
