@@ -1755,8 +1755,9 @@ The derivative is laid out by revision A's flow in its own folders
 (``make compact-layout``), with flow/config_compact.mk on top of revision
 A's settings: the outline, the macro plan, a placement density of 0.60
 in place of 0.55, the grade's capture regions, tap tree and spare cover,
-the macro clock pins' delay cells, and setup repair after routing on
-failing paths only. The denser placement keeps the spare groups under
+the macro clock pins' delay cells, a buffer of its own for every output
+port whose net also feeds logic (a scan output whose chain ends beside
+its pin), and setup repair after routing on failing paths only. The denser placement keeps the spare groups under
 their bound: at 0.55 they took 2.15% of the placed cell area, at 0.60
 1.96%, and at 0.65 legalization left a register-file flop beyond the near
 groups' reach (run record compact-closure). Global routing must end
