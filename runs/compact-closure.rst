@@ -187,6 +187,18 @@ Density  Insertion delay        Skew
 The spread is 0.187 ns, against the grade's 0.125 ns over its three
 placements, and every figure is at least 0.3 ns under the 3.35 ns bound.
 
+Other levels after the flow's changes
+-------------------------------------
+
+The derivative added settings to shared flow scripts that only its own
+configuration sets (the macro clock pins, the output port buffers), and
+the floorplan check now follows a configuration's include. Revisions A,
+B, A1 and B1 and the 90 MHz grade were rebuilt on the same machine from
+commit 55bf026's flow (``make final``, ``make revb reva1 revb1``, ``make
+grade90-final``) and came to release 1.5's final DEFs: sha256 0351e7c9...
+(A), faf84599... (B), 87a7f731... (A1), 6831904c... (B1) and dff4834b...
+(the grade). This was a development build, not the release run.
+
 Not run or not met
 ------------------
 
