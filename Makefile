@@ -134,10 +134,11 @@ power-sources: $(RESULTS)/2_floorplan.odb
 	@echo "$(POWER_SOURCES) matches the floorplan."
 
 # Whole sign-off run on the routed design
-# Each sign-off run's time and peak memory go into a file beside its
-# folder, which the run empties; the release schedules the runs by them.
+# Each sign-off run's wall time and peak memory, summed over its
+# processes, go into a file beside its folder, which the run empties; the
+# release schedules the runs by them.
 SIGNOFF_OUT := $(BUILD)/signoff
-signoff_timed = mkdir -p $(dir $(1)) && /usr/bin/time -f 'elapsed %e s, peak %M kB' -o $(1)
+signoff_timed = mkdir -p $(dir $(1)) && scripts/run_measured.sh $(1)
 
 .PHONY: signoff-full signoff-times
 signoff-full: $(FINAL_DEF) $(RESULTS)/6_final.gds
