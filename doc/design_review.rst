@@ -453,9 +453,10 @@ C11 are that review's findings.
      - serious as reported
      - The derivative keeps few-cell repair after routing, because its
        target asks that repair to touch few cells. The margin comes from
-       the layout instead: the derivative's global routes read +0.530 ns
-       at the slow corner where revision A's read +0.236 ns, on shorter
-       wires.
+       the layout instead: the derivative's global routes read +0.558 ns
+       at the slow corner where revision A's read +0.236 ns, and sign-off
+       reads +0.457 ns after 78 cells changed by the repair after routing
+       (layout r4).
      - sign-off's setup at ss and the count of cells that the repair after
        routing changed (run record compact-closure)
    * - C2
@@ -482,8 +483,9 @@ C11 are that review's findings.
        south face and map 0's north face, 1,906 um apart.
      - moderate
      - The budget is now 1,300 um with the pin faces stated. The trial
-       placement measured 1,466.0 um to map 3, over it; the path has a
-       full cycle and is timed with the SRAM write side.
+       placement measured 1,466.0 um to map 3, over it, and layout r4
+       1,290.5 um; the path has a full cycle and is timed with the SRAM
+       write side.
      - scripts/sram_wires.tcl in run record compact-trial; sign-off's
        setup at ss on the SRAM inputs
    * - C5
@@ -546,7 +548,8 @@ C11 are that review's findings.
      - Nothing supported the claim that the derivative needs fewer spare
        groups than revision A (1.79%) or the grade (1.99%).
      - moderate
-     - Measured instead of assumed: the trial placement's groups take
-       1.98% of the placed cell area, under the 2% bound by 0.02 points.
-       The small room is listed as open.
+     - Measured instead of assumed: the trial placement's groups took
+       1.98% of the placed cell area, and layout r2's 2.15%, over the
+       bound. The derivative now places at a density of 0.60, where they
+       take 1.96%. The small room is listed as open.
      - the floorplan check's spares item and the spare report
