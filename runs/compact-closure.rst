@@ -199,6 +199,38 @@ grade90-final``) and came to release 1.5's final DEFs: sha256 0351e7c9...
 (A), faf84599... (B), 87a7f731... (A1), 6831904c... (B1) and dff4834b...
 (the grade). This was a development build, not the release run.
 
+Sign-off runs side by side
+--------------------------
+
+To schedule the release's sign-off runs, every level's run was repeated
+on the development build in the release's pairs, five threads each, with
+``make signoff-full``, ``make revb-signoff`` and the like. The memory of a
+run is the peak of its processes' summed resident memory
+(scripts/run_measured.sh, sampled every 5 s); for revisions B and the
+grade only the largest single process was recorded (10.1 GB each), before
+that script existed. The pair's peak is the machine's memory in use,
+sampled every 15 s.
+
+=========================  ==========  ===============  =================
+Run                        Time        Peak of the run  Peak of the pair
+=========================  ==========  ===============  =================
+Revision B                 1,854 s     --               32.9 GB
+90 MHz grade               1,914 s     --
+Revision A                 1,892 s     17.7 GB          29.1 GB
+Revision A1                1,912 s     18.2 GB
+Revision B1                1,787 s     17.6 GB          27.5 GB
+Compact derivative         1,436 s     15.7 GB
+=========================  ==========  ===============  =================
+
+Verdicts: revisions B, A1 and B1 and the grade SIGNOFF PASS, revision A
+SIGNOFF OPEN on its two listed goals only, the derivative SIGNOFF PASS
+with its record check (30 checks). Two runs side by side take 27 to 33 GB
+of the machine's 47 GB, so a third beside them would not fit; the
+release keeps three pairs of about 32 minutes each. With the six layouts
+(about 50 minutes on this machine) and the checks and hand-off views of
+release 1.5 (about 75 minutes) plus the derivative's, the release run
+comes to about four hours, by estimate.
+
 Not run or not met
 ------------------
 
