@@ -278,9 +278,10 @@ Revision A1
 Revision A1 differs from revision A at the register file only. A write to
 an RC counter (ROWS_DROPPED up to FRAMES) that meets an increment of the
 same counter in the same pix_clk cycle leaves the counter at the increment,
-1, or 2 for ROWS_MALFORMED and WALLS_LOST, where revision A leaves zero. A
-write alone still clears the counter, and firmware that reads a counter and
-then clears it loses no event in revision A1. Ports, pins, timing views'
+1, up to 2 for ROWS_MALFORMED and up to 3 for WALLS_LOST, where revision A
+leaves zero. A write alone still clears the counter. A clearing write keeps
+only the increment of its own cycle, so events counted between a read and
+the clearing write are lost. Ports, pins, timing views'
 arcs, clocks, scan chains and power are revision A's.
 
 The change is made in metal alone from revision A's spare cells. Its masks
@@ -329,9 +330,11 @@ Behaviour. The grade carries revision A1's counter change: a write that
 clears an RC counter in the cycle of an increment leaves the increment.
 The tracker takes one more cycle to update after a row's last beat, so the
 first remap read of a row comes 10 cycles after its last beat is accepted rather than 9,
-and a row leaves on m_row one cycle later: the testbench's row latency
-(bench_row_latency_cycles) is 197 cycles, against 196 in revision A. The stitcher's offset search ends one cycle later at each band
-end. The line period (280 cycles), throughput and every register are
+and a row leaves on m_row one cycle later. The row latency, from the cycle
+in which s_pix accepts a row's last beat to the cycle in which m_row sends
+its first beat, with m_row ready, is 197 cycles against 196 in revision A
+(the testbench's bench_row_latency_cycles). The stitcher's offset search
+ends one cycle later at each band end. The line period (280 cycles), throughput and every register are
 revision A's. A view's load request that meets a row end takes effect one
 cycle later, which software can't tell, since its writes cross into pix_clk
 at no fixed cycle.

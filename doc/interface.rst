@@ -145,7 +145,7 @@ Address       Name               Access  Reset         Fields
 0x050         STITCH_STATE       RO      0             [4:0] d01, [12:8] d12, [20:16] d20 in use
 0x060         ROWS_DROPPED       RC      0             [15:0] rows dropped for lack of a buffer, saturating
 0x064         ROWS_MALFORMED     RC      0             [15:0] short, long and cut rows, saturating
-0x068         ROWS_DISCARDED     RC      0             [15:0] rows discarded while waiting for a start of frame
+0x068         ROWS_DISCARDED     RC      0             [15:0] rows discarded while waiting for a start of frame, saturating
 0x06C         RECORDS_DROPPED    RC      0             [15:0] records dropped for a full FIFO, saturating
 0x070         CLUSTERS_LOST      RC      0             [15:0] runs lost with all 16 clusters open, saturating
 0x074         WALLS_LOST         RC      0             [15:0] view-rows with lost walls, saturating
@@ -157,9 +157,15 @@ RC registers are read-only, and any write to one clears it (the write data
 is ignored and PSLVERR stays low). In revisions A1 and B1 and the 90 MHz
 grade a write that meets an increment of the same counter leaves the increment instead (see Where
 requests meet). A write of VIEWv_INIT also arms the load
-of view v's tracker state at the next good row end. STITCH_STATE's reset value
-is zero; the first row stitched after a reset or frame end loads
-STITCH_DEFAULT as it stands then.
+of view v's tracker state at the next good row end.
+
+STITCH_STATE's reset value is zero. STITCH_STATE shows a band's chosen
+offsets from the end of its search, and the defaults from the moment the
+stitcher takes up the first row of a frame. No offsets are chosen at a band
+end that a frame end follows, so after a frame STITCH_STATE keeps the offsets
+its last band used. The defaults are taken as STITCH_DEFAULT stands when the
+stitcher takes up that row, after its last beat is accepted on s_pix and
+before its first beat is sent on m_row.
 
 Model-map window
 ~~~~~~~~~~~~~~~~
@@ -185,16 +191,26 @@ Summary with no entry free                  It waits in a holding register; late
                                             records are dropped until it is written.
 Row buffer still being sent when a          The new row is dropped whole and counted; the row being sent finishes.
 row must be remapped
-Register write and the logic that uses it   Tracker registers take effect at the next row end, STITCH_DEFAULT at the
-                                            first row of the next frame, COMPARE_K from a beat that is free; the
-                                            order against the row in flight is free.
+Register write and the logic that uses it   TRACK_THRESHOLD and VIEWv_WINDOW apply to a row whose first beat comes
+                                            after the write, and a row in flight uses the old or the new value for
+                                            all of its walls. TRACK_GAIN and RADIUS_MAX take effect at the next row
+                                            end, STITCH_DEFAULT at the first row of the next frame and COMPARE_K
+                                            from a beat that is free. For these the order against the row in flight
+                                            is free.
 Write of an RC register and an increment    In revisions A and B the clear wins, and the counter reads zero
 in the same cycle                           afterwards. In revisions A1 and B1 the increment counts, and the
-                                            counter reads 1 (or 2 when ROWS_MALFORMED or WALLS_LOST steps by two).
+                                            counter reads the increment: 1, up to 2 for ROWS_MALFORMED and up to 3
+                                            for WALLS_LOST.
 APB access and pix_rst_n                    An access in flight may or may not take effect, even if it ends with
-                                            PSLVERR; one that starts after pclk has seen the reset ends at once
-                                            with PSLVERR and no effect. The first access after the reset ends
-                                            completes normally.
+                                            PSLVERR. One that starts after pclk has seen the reset ends with
+                                            PSLVERR after one wait state and has no effect. An access that starts
+                                            while the handshake that the reset cut is still being released waits
+                                            for it and ends with PSLVERR after at most three wait states, so every
+                                            access that starts once pclk has seen the reset for three cycles takes
+                                            one wait state. An access whose setup phase begins at the second pclk
+                                            edge after pix_rst_n rises, or later, completes normally, waiting while
+                                            the pixel domain leaves reset; one that begins earlier may end with
+                                            PSLVERR and no effect.
 APB access and presetn                      The access is cut; its write may or may not take effect, but a map
                                             write is done whole or not at all. The first access after presetn
                                             ends completes normally.

@@ -133,13 +133,16 @@ skipping to the end of a long row.
 * A short row (s_pix_tlast before beat 255) ends at that beat and is malformed.
 * A long row (no s_pix_tlast on beat 255) ends at beat 255 and is malformed;
   the input then discards beats up to and including the next s_pix_tlast.
+  The beats after a long row 127, up to its next s_pix_tlast, belong to that
+  row and are not a discarded row.
 * A malformed row is counted (ROWS_MALFORMED), marks its frame malformed, and
   is dropped: it is not tracked, remapped or sent, but its position in the
   frame counts, so the next row has the next row index.
 * If a row would start in a line buffer that the remap is still reading, or
   that holds a row still waiting for its remap (only possible with rows much
   shorter than 256 beats, or right after a cut), the row is not written and
-  is dropped (ROWS_DROPPED).
+  is dropped (ROWS_DROPPED). A malformed row counts in ROWS_MALFORMED alone,
+  even when its line buffer was busy, and sets no summary bit 29.
 
 Row events
 ~~~~~~~~~~
@@ -167,7 +170,9 @@ end <= 1023).
 
 The gradient at pixel i is g(i) = \|p(i) - p(i-1)\| for i from 1 to 1023. The
 first wall of view v is the least i in its window with g(i) >= T, and the last
-wall is the greatest such i, where T is TRACK_THRESHOLD. If no pixel of the
+wall is the greatest such i, where T is TRACK_THRESHOLD. The tracker copies
+T and the three windows with a row's first beat and searches the rest of the
+row with that copy, so one row's walls never mix two settings. If no pixel of the
 window reaches T, or first = last, the view's walls are lost in this row: its
 centre and radius are kept, and WALLS_LOST counts it.
 
@@ -294,11 +299,17 @@ least total ACC01(d01) + ACC12(d12) + ACC20(d20). Ties go to the least
 \|d01\| + \|d12\| + \|d20\|, then the least d01, then the least d20, so the
 result does not depend on the order of the search. The accumulators are then
 cleared. The offsets of band b thus apply from the first row of band b+1.
+No offsets are chosen at a band end that a frame end follows, so after a
+frame STITCH_STATE keeps the offsets its last band used. STITCH_STATE shows
+a band's chosen offsets from the end of its search, and the defaults from the
+moment the stitcher takes up the first row of a frame.
 
 At a frame end the accumulators are cleared, and the first row stitched after
 a frame end or a reset takes the firmware defaults d01 = STITCH_DEFAULT.d01 and
-d20 = STITCH_DEFAULT.d20 (d12 = -(d01 + d20)), as the register stands when that
-row starts, so band 0 of every frame, the first frame included, uses them. The defaults are each
+d20 = STITCH_DEFAULT.d20 (d12 = -(d01 + d20)), as STITCH_DEFAULT stands when
+the stitcher takes up that row, after its last beat is accepted on s_pix and
+before its first beat is sent on m_row, so band 0 of every frame, the first
+frame included, uses them. The defaults are each
 saturated to -8 to +8. A pair whose d12 lies outside that range still blends
 correctly, because only e_1 and e_2 index the views, and STITCH_STATE then
 shows d12 modulo 32 (the pair -8, -8 reads as 0x10).
@@ -426,6 +437,8 @@ alone.
 
 The FIFO is written on port 0 and read on port 1. A word is read no earlier
 than the cycle after its write, so the two ports never meet on one address.
+Three words are read ahead of the m_def skid buffer, so with m_def held off
+261 items wait: 256 in the FIFO, three read ahead and two in the skid buffer.
 
 APB and register file (swi_apb, swi_regs)
 -----------------------------------------
@@ -1200,8 +1213,8 @@ Revision A1
 -----------
 
 Revision A1 keeps an RC counter's increment when a clearing write meets it:
-the counter then reads the increment, 1, or 2 for ROWS_MALFORMED and
-WALLS_LOST, where revision A reads zero. A clear alone still leaves zero, and
+the counter then reads the increment, 1, up to 2 for ROWS_MALFORMED and up
+to 3 for WALLS_LOST, where revision A reads zero. A clear alone still leaves zero, and
 saturation and wrapping are unchanged. The RTL change is eco/reva1_rtl.patch,
 which make applies to a copy of the frozen RTL. Revision B keeps revision
 A's behaviour.

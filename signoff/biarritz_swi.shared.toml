@@ -50,7 +50,7 @@ reason = "Acknowledge of the handshake, and the pixel domain's out-of-reset flag
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.hs_addr", "u_apb.hs_wdata", "u_apb.hs_write"]
-reason = "Held by the APB half from before the request rises until the acknowledge has fallen, and loaded by the register file only on the synchronized request."
+reason = "Loaded by the APB half on the pclk edge that raises the request, and taken by the register file only on the synchronized request, at least two pix_clk edges later; the set_max_delay of one pix_clk period between the clocks keeps their arrival inside that time."
 
 [[crossing]]
 scheme = "qualified"
