@@ -64,6 +64,7 @@
       "+test=apb_handshake",
       "+test=malformed",
       "+test=tracker",
+      "+test=tracker_write",
       "+test=row_stall",
       "+test=def_stall",
       "+test=map_collide",

@@ -171,6 +171,20 @@ package swi_model_pkg;
       init_written = '{0, 0, 0};
     endfunction
 
+    function void copy_from(swi_regs_model other);
+      threshold = other.threshold;
+      gain = other.gain;
+      radius_max = other.radius_max;
+      compare_k = other.compare_k;
+      default_d01 = other.default_d01;
+      default_d20 = other.default_d20;
+      window_start = other.window_start;
+      window_end = other.window_end;
+      init_centre = other.init_centre;
+      init_radius = other.init_radius;
+      init_written = other.init_written;
+    endfunction
+
     function bit is_counter(int address);
       return address >= ADDR_ROWS_DROPPED && address <= ADDR_FRAMES;
     endfunction
@@ -290,6 +304,25 @@ package swi_model_pkg;
       armed[view] = 1'b1;
     endfunction
 
+    function void copy_from(swi_tracker_model other);
+      centre = other.centre;
+      radius = other.radius;
+      lost = other.lost;
+      armed = other.armed;
+      first_wall = other.first_wall;
+      last_wall = other.last_wall;
+    endfunction
+
+    // One view's state taken from another model
+    function void take_view(swi_tracker_model other, int view);
+      centre[view] = other.centre[view];
+      radius[view] = other.radius[view];
+      lost[view] = other.lost[view];
+      armed[view] = other.armed[view];
+      first_wall[view] = other.first_wall[view];
+      last_wall[view] = other.last_wall[view];
+    endfunction
+
     // Update of one good row; returns the number of views whose walls were lost
     function int update(const ref pixel_row_t pixels, input swi_regs_model regs);
       int lost_views;
@@ -335,6 +368,15 @@ package swi_model_pkg;
         end
       end
       return lost_views;
+    endfunction
+
+    // One view's state as VIEWv_STATE shows it; the walls behind it are not known
+    function void load_state_word(int view, bit [31:0] word);
+      centre[view] = int'(word[13:0]);
+      radius[view] = int'(word[27:16]);
+      lost[view] = word[31];
+      first_wall[view] = -1;
+      last_wall[view] = -1;
     endfunction
 
     function bit [31:0] state_word(int view);

@@ -715,8 +715,7 @@ module swi_tb;
       tracker.arm(view);
   endfunction
 
-  task automatic reg_write(input int address, input bit [31:0] data);
-    apb_result_t result;
+  task automatic reg_write_timed(input int address, input bit [31:0] data, output apb_result_t result);
     apb_access(1'b1, address, data, result);
     if (result.aborted)
       fail($sformatf("APB write of %04h was cut", address));
@@ -724,6 +723,11 @@ module swi_tb;
       fail($sformatf("APB write of %04h ended with PSLVERR", address));
     else
       apply_write(result);
+  endtask
+
+  task automatic reg_write(input int address, input bit [31:0] data);
+    apb_result_t result;
+    reg_write_timed(address, data, result);
   endtask
 
   task automatic reg_read(input int address, output bit [31:0] data);
@@ -837,9 +841,14 @@ module swi_tb;
   task automatic send_row(input int frame_tag, input int row_tag, input int beats, input int last_beat,
                           input bit user, input int gap);
     pixel_row_t pixels;
+    scene.row_pixels(frame_tag, row_tag, pixels);
+    send_pixels(frame_tag, pixels, beats, last_beat, user, gap);
+  endtask
+
+  task automatic send_pixels(input int frame_tag, input pixel_row_t pixels, input int beats, input int last_beat,
+                             input bit user, input int gap);
     bit [31:0] data;
     int k;
-    scene.row_pixels(frame_tag, row_tag, pixels);
     source_tag = frame_tag;
     for (int beat = 0; beat < beats; beat++) begin
       if (source_abort)
@@ -1066,6 +1075,7 @@ module swi_tb;
       "apb_handshake": test_apb_handshake();
       "malformed": test_malformed();
       "tracker": test_tracker();
+      "tracker_write": test_tracker_write();
       "row_stall": test_row_stall();
       "def_stall": test_def_stall();
       "map_collide": test_map_collide();
@@ -1986,6 +1996,248 @@ module swi_tb;
     reg_write(ADDR_TRACK_THRESHOLD, 32'h20);
     send_frame(8, 3);
     idle_input(0);
+  endtask
+
+  // Nested steps in each view from a background of 20: up by 60 at pixel 40 and down at pixel 300, up by 90 more
+  // at pixel 100 and down at pixel 250, counted from the view's first pixel
+  localparam int STEP_VIEW_PITCH = 341;
+
+  function automatic void step_row(input int frame_tag, input int row_tag, ref pixel_row_t pixels);
+    int base;
+    int value;
+    for (int i = 0; i < ROW_PIXELS; i++) begin
+      value = 20;
+      for (int view = 0; view < VIEWS; view++) begin
+        base = STEP_VIEW_PITCH * view;
+        if (i >= base + 100 && i < base + 250)
+          value = 170;
+        else if (i >= base + 40 && i < base + 300)
+          value = 80;
+      end
+      pixels[i] = 8'(value + scene.noise_at(frame_tag, row_tag, i));
+    end
+  endfunction
+
+  // Walls behind a state word, valid while TRACK_GAIN is 0 and the radius is not clamped
+  function automatic string state_walls(bit [31:0] word);
+    if (word[31])
+      return "walls lost";
+    return $sformatf("walls %0d and %0d", (int'(word[13:0]) - int'(word[27:16])) / 16,
+                     (int'(word[13:0]) + int'(word[27:16])) / 16);
+  endfunction
+
+  // Write points of a sweep, in cycles from the row's first beat to the start of the write
+  localparam int SWEEP_FIRST = -72;
+  localparam int SWEEP_STEP = 8;
+  localparam int SWEEP_POINTS = 47;
+  localparam int SWEEP_LEAD = 24 - SWEEP_FIRST;
+  localparam int MIXED_SHOWN = 4;
+
+  typedef enum int {
+    OUTCOME_OLD,
+    OUTCOME_NEW,
+    OUTCOME_MIXED
+  } outcome_t;
+
+  // One frame of step rows, each with the old setting in place before it and the new one written at a swept
+  // point. View v depends on write v, or on the last write when there are fewer.
+  task automatic sweep_setting(input string name, input int frame_tag, input int writes, input int addresses[VIEWS],
+                               input bit [31:0] old_values[VIEWS], input bit [31:0] new_values[VIEWS]);
+    swi_regs_model settings_old;
+    swi_regs_model settings_new;
+    swi_tracker_model tracker_old;
+    swi_tracker_model tracker_new;
+    apb_result_t results[VIEWS];
+    pixel_row_t pixels;
+    bit [31:0] got[VIEWS];
+    bit [31:0] want_old;
+    bit [31:0] want_new;
+    outcome_t outcome;
+    int counts[VIEWS][3];
+    int offset;
+    int write;
+    int sent_before;
+    int lost_before;
+    int lost_after;
+    int mixed;
+    int waited;
+    longint first_beat;
+    longint last_beat;
+    longint write_first;
+    longint write_last;
+    string outcomes;
+    bit found;
+    foreach (counts[v, k])
+      counts[v][k] = 0;
+    mixed = 0;
+    for (int point = 0; point < SWEEP_POINTS; point++) begin
+      offset = SWEEP_FIRST + SWEEP_STEP * point;
+
+      // Old setting in place, and both readings of the row
+      for (int n = 0; n < writes; n++)
+        reg_write(addresses[n], old_values[n]);
+      step_row(frame_tag, point, pixels);
+      settings_old = new();
+      settings_old.copy_from(regs);
+      settings_new = new();
+      settings_new.copy_from(regs);
+      for (int n = 0; n < writes; n++)
+        void'(settings_new.write(addresses[n], new_values[n]));
+      tracker_old = new();
+      tracker_old.copy_from(tracker);
+      tracker_new = new();
+      tracker_new.copy_from(tracker);
+      void'(tracker_old.update(pixels, settings_old));
+      void'(tracker_new.update(pixels, settings_new));
+      if (point == 0)
+        for (int v = 0; v < VIEWS; v++)
+          if (tracker_old.state_word(v) == tracker_new.state_word(v))
+            fail($sformatf("%s: both settings give VIEW%0d_STATE %08h, so a mixed row could not be seen", name, v,
+                           tracker_old.state_word(v)));
+
+      // The row, with the write at its point. m_row is held until the model follows the setting that the row used,
+      // because the row's remap depends on it.
+      row_ready_low = 1'b1;
+      sent_before = sent_rows.size();
+      first_beat = -1;
+      fork
+        begin
+          idle_input(SWEEP_LEAD);
+          send_pixels(frame_tag, pixels, ROW_BEATS, ROW_BEATS - 1, point == 0, 24);
+        end
+        begin
+          wait_cycles(SWEEP_LEAD + offset);
+          for (int n = 0; n < writes; n++)
+            reg_write_timed(addresses[n], new_values[n], results[n]);
+        end
+        begin
+          forever begin
+            @(posedge pix_clk);
+            if (s_pix_tvalid && s_pix_tready === 1'b1)
+              break;
+          end
+          first_beat = cycle;
+        end
+      join
+      last_beat = first_beat + ROW_BEATS - 1;
+      wait_cycles(8);
+      for (int v = 0; v < VIEWS; v++)
+        reg_read(ADDR_VIEW_STATE + 4 * v, got[v]);
+
+      // Each view against its write: either setting alone, the new one when the write ended before the first beat
+      // and the old one when it started after the last
+      lost_before = 0;
+      foreach (tracker.lost[v])
+        lost_before += int'(tracker.lost[v]);
+      outcomes = "";
+      for (int v = 0; v < VIEWS; v++) begin
+        write = (v < writes) ? v : writes - 1;
+        write_first = results[write].first_cycle - first_beat;
+        write_last = results[write].last_cycle - first_beat;
+        want_old = tracker_old.state_word(v);
+        want_new = tracker_new.state_word(v);
+        if (got[v] === want_old)
+          outcome = OUTCOME_OLD;
+        else if (got[v] === want_new)
+          outcome = OUTCOME_NEW;
+        else
+          outcome = OUTCOME_MIXED;
+        counts[v][outcome]++;
+        case (outcome)
+          OUTCOME_OLD: begin
+            tracker.take_view(tracker_old, v);
+            outcomes = {outcomes, " old"};
+            if (results[write].last_cycle < first_beat)
+              fail($sformatf("%s written in cycles %0d to %0d of the row, before its first beat: VIEW%0d_STATE reads %08h (%s), the old setting's; the new one gives %08h (%s)",
+                             name, write_first, write_last, v, got[v], state_walls(got[v]), want_new,
+                             state_walls(want_new)));
+          end
+          OUTCOME_NEW: begin
+            tracker.take_view(tracker_new, v);
+            outcomes = {outcomes, " new"};
+            if (results[write].first_cycle > last_beat)
+              fail($sformatf("%s written in cycles %0d to %0d of the row, after its last beat: VIEW%0d_STATE reads %08h (%s), the new setting's; the old one gives %08h (%s)",
+                             name, write_first, write_last, v, got[v], state_walls(got[v]), want_old,
+                             state_walls(want_old)));
+          end
+          default: begin
+            tracker.load_state_word(v, got[v]);
+            outcomes = {outcomes, " mixed"};
+            mixed++;
+            if (mixed <= MIXED_SHOWN)
+              fail($sformatf("%s written in cycles %0d to %0d of the row: VIEW%0d_STATE reads %08h (%s), neither the old setting's %08h (%s) nor the new one's %08h (%s)",
+                             name, write_first, write_last, v, got[v], state_walls(got[v]), want_old,
+                             state_walls(want_old), want_new, state_walls(want_new)));
+          end
+        endcase
+      end
+      info($sformatf("%s written in cycles %0d to %0d of row %0d:%s", name, results[0].first_cycle - first_beat,
+                     results[writes - 1].last_cycle - first_beat, point, outcomes));
+
+      // The model takes the row's outcome: walls lost, and the remap of the row waiting on m_row
+      lost_after = 0;
+      foreach (tracker.lost[v])
+        lost_after += int'(tracker.lost[v]);
+      walls_lost_total += lost_after - lost_before;
+      found = 1'b0;
+      foreach (pending[n])
+        if (pending[n].kind == EVENT_ROW && pending[n].frame == frame_id(frame_tag) && pending[n].row_index == point) begin
+          remap_row(pending[n].pixels, tracker.centre, tracker.radius, pending[n].remapped);
+          found = 1'b1;
+        end
+      if (!found)
+        fail($sformatf("%s: row %0d was not waiting for m_row", name, point));
+      row_ready_low = 1'b0;
+      waited = 0;
+      while (sent_rows.size() == sent_before && waited < 2000) begin
+        @(posedge pix_clk);
+        waited++;
+      end
+      if (sent_rows.size() == sent_before)
+        fail($sformatf("%s: row %0d was not sent on m_row within 2000 cycles of its release", name, point));
+    end
+
+    if (mixed > MIXED_SHOWN)
+      fail($sformatf("%s: %0d readings of a view in %0d rows mixed the old and the new setting in all", name, mixed,
+                     SWEEP_POINTS));
+    for (int v = 0; v < VIEWS; v++) begin
+      info($sformatf("%s, view %0d: %0d rows with the old setting, %0d with the new, %0d mixed", name, v,
+                     counts[v][OUTCOME_OLD], counts[v][OUTCOME_NEW], counts[v][OUTCOME_MIXED]));
+      if (counts[v][OUTCOME_OLD] == 0 || counts[v][OUTCOME_NEW] == 0)
+        fail($sformatf("%s: view %0d never showed %s setting, so the writes did not straddle the row", name, v,
+                       (counts[v][OUTCOME_OLD] == 0) ? "the old" : "the new"));
+    end
+  endtask
+
+  // Tracker settings rewritten at points swept across a row, from before its first beat to after its last: each
+  // view's walls must come from the old setting or from the new one
+  task automatic test_tracker_write();
+    int threshold_address[VIEWS];
+    bit [31:0] threshold_low[VIEWS];
+    bit [31:0] threshold_high[VIEWS];
+    int window_addresses[VIEWS];
+    bit [31:0] windows_wide[VIEWS];
+    bit [31:0] windows_narrow[VIEWS];
+    learn_and_load();
+    reg_write(ADDR_TRACK_GAIN, 0);
+    threshold_address = '{ADDR_TRACK_THRESHOLD, 0, 0};
+    threshold_low = '{32, 0, 0};
+    threshold_high = '{70, 0, 0};
+    window_addresses = '{ADDR_VIEW_WINDOW, ADDR_VIEW_WINDOW + 4, ADDR_VIEW_WINDOW + 8};
+    windows_wide = '{32'h0145_0010, 32'h029A_0165, 32'h03EF_02BA};
+    windows_narrow = '{32'h0104_005A, 32'h0259_01AF, 32'h03AE_0304};
+    for (int v = 0; v < VIEWS; v++)
+      reg_write(window_addresses[v], windows_wide[v]);
+
+    // With 32 the walls are the steps of 60, with 70 those of 90
+    sweep_setting("TRACK_THRESHOLD 32 to 70", 1, 1, threshold_address, threshold_low, threshold_high);
+    sweep_setting("TRACK_THRESHOLD 70 to 32", 2, 1, threshold_address, threshold_high, threshold_low);
+    reg_write(ADDR_TRACK_THRESHOLD, 32);
+
+    // The narrow windows hold the steps of 90 alone
+    sweep_setting("VIEWv_WINDOW wide to narrow", 3, VIEWS, window_addresses, windows_wide, windows_narrow);
+    sweep_setting("VIEWv_WINDOW narrow to wide", 4, VIEWS, window_addresses, windows_narrow, windows_wide);
+    settle_and_check("after the sweeps");
   endtask
 
   // m_row held off for more than two line periods, and across a frame boundary
