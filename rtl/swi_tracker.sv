@@ -50,23 +50,52 @@ module swi_tracker (
   localparam logic [11:0] RESET_RADIUS = 12'h960;
 
   // per-view configuration
-  logic [9:0]  win_start [3];
-  logic [9:0]  win_end [3];
   logic [13:0] init_center [3];
   logic [11:0] init_radius [3];
 
-  assign win_start[0] = win_start_0;
-  assign win_start[1] = win_start_1;
-  assign win_start[2] = win_start_2;
-  assign win_end[0] = win_end_0;
-  assign win_end[1] = win_end_1;
-  assign win_end[2] = win_end_2;
   assign init_center[0] = init_center_0;
   assign init_center[1] = init_center_1;
   assign init_center[2] = init_center_2;
   assign init_radius[0] = init_radius_0;
   assign init_radius[1] = init_radius_1;
   assign init_radius[2] = init_radius_2;
+
+  // row settings
+  // A row's first beat compares with the register file's threshold and windows, and a copy of
+  // them taken with that beat serves the rest of the row. A write in mid-row then applies to the
+  // next row instead of splitting this row's walls between two settings.
+  logic [7:0] kept_threshold;
+  logic [9:0] kept_start [3];
+  logic [9:0] kept_end [3];
+  logic [7:0] row_threshold;
+  logic [9:0] win_start [3];
+  logic [9:0] win_end [3];
+  logic       settings_clk;
+
+  swi_clock_gate u_settings_gate (
+    .clk    (clk),
+    .enable (beat_valid && beat_row_start),
+    .scan_en(scan_en),
+    .gclk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
+    kept_threshold <= threshold;
+    kept_start[0] <= win_start_0;
+    kept_start[1] <= win_start_1;
+    kept_start[2] <= win_start_2;
+    kept_end[0] <= win_end_0;
+    kept_end[1] <= win_end_1;
+    kept_end[2] <= win_end_2;
+  end
+
+  assign row_threshold = beat_row_start ? threshold : kept_threshold;
+  assign win_start[0] = beat_row_start ? win_start_0 : kept_start[0];
+  assign win_start[1] = beat_row_start ? win_start_1 : kept_start[1];
+  assign win_start[2] = beat_row_start ? win_start_2 : kept_start[2];
+  assign win_end[0] = beat_row_start ? win_end_0 : kept_end[0];
+  assign win_end[1] = beat_row_start ? win_end_1 : kept_end[1];
+  assign win_end[2] = beat_row_start ? win_end_2 : kept_end[2];
 
   // gradients of the beat
   // Pixel 0 of a row has no left neighbour, so it never counts as a wall.
@@ -87,9 +116,9 @@ module swi_tracker (
     end
     for (int i = 0; i < 4; i++) begin
       if (pixel[i] >= left_pixel[i]) begin
-        steep[i] = (pixel[i] - left_pixel[i] >= threshold) && (pixel_index[i] != 10'd0);
+        steep[i] = (pixel[i] - left_pixel[i] >= row_threshold) && (pixel_index[i] != 10'd0);
       end else begin
-        steep[i] = (left_pixel[i] - pixel[i] >= threshold) && (pixel_index[i] != 10'd0);
+        steep[i] = (left_pixel[i] - pixel[i] >= row_threshold) && (pixel_index[i] != 10'd0);
       end
     end
   end
