@@ -138,12 +138,16 @@ power-sources: $(RESULTS)/2_floorplan.odb
 # processes, go into a file beside its folder, which the run empties; the
 # release schedules the runs by them.
 SIGNOFF_OUT := $(BUILD)/signoff
+
+# A release whose change moves the main figures renews their rows in
+# runs/signoff.csv with SIGNOFF_RECORD=--record
+SIGNOFF_RECORD :=
 signoff_timed = mkdir -p $(dir $(1)) && scripts/run_measured.sh $(1)
 
 .PHONY: signoff-full signoff-times
 signoff-full: $(FINAL_DEF) $(RESULTS)/6_final.gds
 	$(call signoff_timed,$(SIGNOFF_OUT)/biarritz_swi.time) \
-	  signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/biarritz_swi -j $(NUM_CORES)
+	  signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/biarritz_swi -j $(NUM_CORES) $(SIGNOFF_RECORD)
 
 signoff-times:
 	@for file in $(SIGNOFF_OUT)/biarritz_swi.time $(REVB)/signoff.time $(REVA1)/signoff.time \

@@ -108,7 +108,7 @@ reva1: $(REVA1_ECO_RESULTS)/6_final.gds $(REVA1_ECO)/clock/routed.pass
 # Whole sign-off of revision A1, against the copy that the ECO started from
 reva1-signoff: reva1 $(REVA1_RTL_FILES) $(REVA1_SYNTH_NETLIST)
 	$(call signoff_timed,$(REVA1)/signoff.time) \
-	  signoff run signoff/biarritz_swi_reva1.toml -j $(REVA1_SIGNOFF_CORES) -D reva=$(REVA1_START) --out $(REVA1)/signoff
+	  signoff run signoff/biarritz_swi_reva1.toml -j $(REVA1_SIGNOFF_CORES) -D reva=$(REVA1_START) --out $(REVA1)/signoff $(SIGNOFF_RECORD)
 
 # The ECO's own checks must fail on what it must not do: the cone script on
 # the netlist of the base layout itself, where no register changes; the ECO

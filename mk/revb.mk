@@ -105,7 +105,7 @@ revb: $(REVB_RESULTS)/6_final.gds revb-timing $(REVB)/clock/routed.pass
 .PHONY: revb-signoff
 revb-signoff: revb revb-limits
 	$(call signoff_timed,$(REVB)/signoff.time) \
-	  signoff run signoff/biarritz_swi_revb.toml -j $(NUM_CORES) -D reva=$(REVB_FROM) --out $(REVB)/signoff
+	  signoff run signoff/biarritz_swi_revb.toml -j $(NUM_CORES) -D reva=$(REVB_FROM) --out $(REVB)/signoff $(SIGNOFF_RECORD)
 
 # The project's own checks on revision B, as check-final runs them on
 # revision A: the clock check beside revision A's, and the scan shift and

@@ -27,7 +27,7 @@ endif
 # started from
 revb1-signoff: revb1 revb-limits $(REVA1_RTL_FILES) $(REVA1_SYNTH_NETLIST)
 	$(call signoff_timed,$(REVB1)/signoff.time) \
-	  signoff run signoff/biarritz_swi_revb1.toml -j $(REVB1_SIGNOFF_CORES) -D revb=$(REVB1_ECO)/start --out $(REVB1)/signoff
+	  signoff run signoff/biarritz_swi_revb1.toml -j $(REVB1_SIGNOFF_CORES) -D revb=$(REVB1_ECO)/start --out $(REVB1)/signoff $(SIGNOFF_RECORD)
 
 # Counter test of the register unit on revision B1's RTL, which is revision
 # A1's patched copy, and on revision B's, which is revision A's; it must fail
