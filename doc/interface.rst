@@ -202,12 +202,11 @@ in the same cycle                           afterwards. In revisions A1 and B1 t
                                             counter reads the increment: 1, up to 2 for ROWS_MALFORMED and up to 3
                                             for WALLS_LOST.
 APB access and pix_rst_n                    An access in flight may or may not take effect, even if it ends with
-                                            PSLVERR. One that starts after pclk has seen the reset ends with
-                                            PSLVERR after one wait state and has no effect. An access that starts
-                                            while the handshake that the reset cut is still being released waits
-                                            for it and ends with PSLVERR after at most three wait states, so every
-                                            access that starts once pclk has seen the reset for three cycles takes
-                                            one wait state. An access whose setup phase begins at the second pclk
+                                            PSLVERR. One whose setup phase begins at or after the first pclk edge
+                                            at which pix_rst_n is low has no effect and ends with PSLVERR after one
+                                            wait state, or after two while a handshake that the reset cut is still
+                                            being released; from the second such edge on, every access takes one
+                                            wait state. An access whose setup phase begins at the second pclk
                                             edge after pix_rst_n rises, or later, completes normally, waiting while
                                             the pixel domain leaves reset; one that begins earlier may end with
                                             PSLVERR and no effect.
