@@ -83,7 +83,7 @@ export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export PLACE_REPEATER_INVERTER = sky130_fd_sc_hd__inv_2
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/scan_enable_check.tcl
-export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_report.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/spare_topup.tcl
 
 # Spare cells
 # Groups for metal-only fixes are added once the cells have settled, before
@@ -113,6 +113,10 @@ export SPARE_MIX = nand2_0=sky130_fd_sc_hd__nand2_1 nand2_1=sky130_fd_sc_hd__nan
 # gate, a NAND2, a NOR2, an inverter and a buffer. With groups this close,
 # the full groups need not stand within 100 um of the register file too.
 export SPARE_NEAR_REACHES = u_regs=27
+# A register that legalization leaves more than 4 um beyond its near reach
+# gets a near group of its own, which keeps 1 um of the floorplan check's
+# 5 um for the second legalization.
+export SPARE_TOPUP_ALLOWANCE = 4
 export SPARE_NEAR_MIX = mux2=sky130_fd_sc_hd__mux2_1 a21oi=sky130_fd_sc_hd__a21oi_1 \
   o21ai=sky130_fd_sc_hd__o21ai_1 nand2=sky130_fd_sc_hd__nand2_1 nor2=sky130_fd_sc_hd__nor2_1 \
   inv=sky130_fd_sc_hd__inv_1 buf2=sky130_fd_sc_hd__buf_2
@@ -147,6 +151,42 @@ export CLOCK_TRUNK_SPAN = 1000
 # other SRAM derates came out 13 ps over the 3.5 ns insertion limit, its
 # latest branches padded with buf_1 and buf_2 stages behind a slow root net.
 export CLOCK_TREE_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -max_slew 0.18
+# A tap tree of four levels below the trunk's end (flow/clock_trunk.tcl),
+# first built for the 90 MHz grade. With the builder's own upper levels,
+# revision A's layout with the tracker's row settings came to 3.583 ns after
+# the tree, over the 3.5 ns limit, its whole tree 0.25 ns later than the
+# released layout's (run record release-1.6).
+# The builder's own upper levels follow the spread of the sinks: over three
+# placements of the grade's netlist (densities 0.5, 0.55 and 0.6) pix_clk's
+# insertion delay on placement estimates after the tree came to 3.411 to
+# 3.862 ns, and with the taps to 3.273 to 3.382 ns; routed, at 0.55, 3.626
+# ns without and 3.120 ns with (run record clock-tree-3). Two levels gave
+# 3.331 ns and 0.759 ns of skew, four 3.307 and 0.543 ns, before balancing:
+# one quarter of the core holds 63% of the sinks. Clock inverters keep
+# pix_clk's polarity over an even number of levels, and the clearance keeps
+# tap cells out of the macros' halos. Taps with fewer than 50 sinks, the
+# lone macro pins in the south, join their neighbours.
+export CLOCK_TAP_LEVELS = 4
+export CLOCK_TAP_CELL = sky130_fd_sc_hd__clkinv_16
+export CLOCK_TAP_CLEARANCE = 15
+export CLOCK_TAP_LEAST = 50
+# Early taps get up to three buf_8 cells in front of them until they lie
+# within 0.1 ns of the latest (flow/clock_taps.tcl): on the placement at a
+# density of 0.6, skew on placement estimates went from 0.835 to 0.417 ns.
+# A buf_1 added 0.55 ns a cell, more than most taps lacked, and with buf_4
+# the earliest tap stayed at 2.927 ns against 3.004 ns with buf_8.
+export CLOCK_TAP_BALANCE = 0.1
+export CLOCK_TAP_DELAY = sky130_fd_sc_hd__buf_8
+# Regions are cut at the median of their sinks, and each tap stands at the
+# median point of its half's sinks. With halves of the core, the released
+# netlist's leaves held 206 to 819 sinks and the busiest tap's tree set the
+# insertion delay: 3.406 ns on placement estimates and 3.480 ns routed, over
+# the 3.35 ns bound. Cut at the median, 90 to 233 sinks a tap gave 3.114 ns
+# and, routed, 3.038 ns and 0.407 ns of skew. The early taps then lie up to
+# 1 ns ahead, so a tap takes up to six delay cells: with three, the earliest
+# stayed 0.58 ns ahead and skew was 0.660 ns (run record grade90-closure).
+export CLOCK_TAP_SPLIT = median
+export CLOCK_TAP_DELAY_MOST = 6
 # Margins of the flow's repairs beyond the SDC. Release 1.0 left hold at
 # sign-off 0.03 ns under the flow's own fast-corner figure, so a hold margin
 # of 0.08 ns keeps about 0.05 ns in hand; 0.15 ns cost some 400 more cells.

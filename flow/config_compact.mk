@@ -31,15 +31,7 @@ export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/sram_capture.tcl
 export SRAM_CAPTURE_DEPTH = 20
 
 # Clock tree
-# The 90 MHz grade's tap tree, built for this placement
-export CLOCK_TAP_LEVELS = 4
-export CLOCK_TAP_CELL = sky130_fd_sc_hd__clkinv_16
-export CLOCK_TAP_CLEARANCE = 15
-export CLOCK_TAP_LEAST = 50
-export CLOCK_TAP_BALANCE = 0.1
-export CLOCK_TAP_DELAY = sky130_fd_sc_hd__buf_8
-export CLOCK_TAP_SPLIT = median
-export CLOCK_TAP_DELAY_MOST = 6
+# Revision A's tap tree, built for this placement
 # Macro clock pins more than 0.3 ns before the latest register get up to
 # four clkbuf_2 cells in front of them (flow/clock_macro_pins.tcl): in the
 # first layout with the derivative's flow constraints the record FIFO's

@@ -15,6 +15,14 @@
 # no group of either kind within that shorter reach: a fix there is driven
 # by the small cells beside the register, which hold the slew limit over
 # a short wire only.
+#
+# Detailed placement can then push a register out of its near reach: in
+# revision A's layout with the tracker's row settings, a register-file flop
+# moved 13 um and ended 37.4 um from a group, over the floorplan check's
+# 27 + 5 um (run record release-1.6). After legalization the script runs
+# again with spare_topup set (flow/spare_topup.tcl): every register of a
+# module with a near reach that lies more than SPARE_TOPUP_ALLOWANCE um
+# beyond it seeds a near group, and only the new cells are then legalized.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -131,10 +139,48 @@ proc spare_cover { registers reaches dbu existing } {
   return $centres
 }
 
-set full_centres [spare_cover $registers [spare_setting SPARE_REACHES] $dbu {}]
-set near_centres {}
-if { [spare_setting SPARE_NEAR_REACHES] != "" } {
-  set near_centres [spare_cover $registers [spare_setting SPARE_NEAR_REACHES] $dbu $full_centres]
+set topup [expr { [info exists spare_topup] && $spare_topup }]
+set group 0
+if { !$topup } {
+  set full_centres [spare_cover $registers [spare_setting SPARE_REACHES] $dbu {}]
+  set near_centres {}
+  if { [spare_setting SPARE_NEAR_REACHES] != "" } {
+    set near_centres [spare_cover $registers [spare_setting SPARE_NEAR_REACHES] $dbu $full_centres]
+  }
+} else {
+  # Centres of the legalized groups
+  set members [dict create]
+  foreach inst [$block getInsts] {
+    if { ![regexp {^spare_([0-9]{3})_} [$inst getName] -> number] } { continue }
+    set box [$inst getBBox]
+    dict lappend members $number [list [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]]
+  }
+  if { [dict size $members] == 0 } {
+    utl::error FLW 987 "Spare cells: the placement holds no spare groups to add to."
+  }
+  set standing {}
+  dict for {number points} $members {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+      set sum_x [expr { $sum_x + [lindex $point 0] }]
+      set sum_y [expr { $sum_y + [lindex $point 1] }]
+    }
+    lappend standing [list [expr { $sum_x / [llength $points] }] [expr { $sum_y / [llength $points] }]]
+    set group [expr { max($group, [scan $number %d] + 1) }]
+  }
+  set allowance [spare_setting SPARE_TOPUP_ALLOWANCE]
+  set reaches {}
+  foreach entry [spare_setting SPARE_NEAR_REACHES] {
+    lassign [split $entry =] module um
+    lappend reaches "$module=[expr { $um + $allowance }]"
+  }
+  set full_centres {}
+  set near_centres [spare_cover $registers $reaches $dbu $standing]
+  if { [llength $near_centres] == 0 } {
+    utl::info FLW 988 "Spare cells: every register stands within its near reach and $allowance um after legalization."
+    return
+  }
 }
 
 # Groups
@@ -144,10 +190,9 @@ if { [spare_setting SPARE_NEAR_REACHES] != "" } {
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set tie_master [$db findMaster sky130_fd_sc_hd__conb_1]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set group 0
 set cells 0
 set area 0.0
-set report [open $::env(FLOW_REPORTS)/spare_cells.txt w]
+set report [open $::env(FLOW_REPORTS)/spare_cells.txt [expr { $topup ? "a" : "w" }]]
 foreach {kind_name centres mix} [list full $full_centres [spare_setting SPARE_MIX] \
                                       near $near_centres [spare_setting SPARE_NEAR_MIX]] {
   foreach centre $centres {
@@ -203,5 +248,12 @@ foreach {kind_name centres mix} [list full $full_centres [spare_setting SPARE_MI
 }
 close $report
 global_connect
+if { $topup } {
+  detailed_placement
+  optimize_mirroring
+  utl::info FLW 989 [format "Spare cells: %d near groups added after legalization, %d cells, %.1f um2." \
+    [llength $near_centres] $cells $area]
+  return
+}
 utl::info FLW 985 [format "Spare cells: %d full and %d near groups, %d cells, %.1f um2, for %d registers." \
   [llength $full_centres] [llength $near_centres] $cells $area [llength $registers]]
