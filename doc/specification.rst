@@ -942,9 +942,23 @@ registers lay in one square where placement had put them, one of them
 set the insertion delay; a layout whose upper tree reached it 0.25 ns
 later went over the limit (run record clock-tree-2). With gates at their
 registers and groups of at most 32, the deepest gated branch is about
-0.65 ns below the gate's input. The upper levels of the tree stay the
-builder's and still move by some 0.15 to 0.25 ns from one placement to the
-next, so the released tree is held to 3.35 ns, 0.15 ns under the limit.
+0.65 ns below the gate's input.
+
+The upper levels are a designed tap tree rather than the builder's, since
+the builder's first splits follow the spread of the sinks and moved the
+insertion delay by 0.15 to 0.45 ns from one placement to the next (run
+records clock-tree-2 and clock-tree-3). At the trunk's end stand four
+levels of clock inverters, 16 taps. Each level cuts its region at the
+median of its sinks across the longer side, and each tap stands at the
+median point of its half's sinks, moved off any macro. Each inverter
+stands at its parent's point and drives the wire to its own. Every gate
+input, free register and macro clock pin goes to its nearest tap, and the
+builder builds the tree below each tap. Taps more than 0.1 ns ahead of the
+latest get up to six buf_8 cells in front of them. The tap tree was first
+built for the 90 MHz grade; since release 1.6 every level has it, because
+revision A's layout with the tracker's row settings came to 3.583 ns after
+the tree with the builder's upper levels (run record release-1.6). The
+released tree is held to 3.35 ns, 0.15 ns under the limit.
 
 Measured on the routed design of run release-1.3 by the project's clock
 check at the slow corner, over 8,647 register and 18 macro clock pins:
@@ -1054,6 +1068,14 @@ groups where a register of the register file has no group of either kind
 within 27 um (SPARE_NEAR_REACHES). The gates are dont_touch. The flop is
 left free, because the tree builder stops on a dont_touch register, and its
 clock is tied low, so it is no clock sink. Spare flops join no scan chain.
+
+Legalization moves registers as well as groups. After it, the script runs
+again (flow/spare_topup.tcl): a register of the register file more than
+27 + 4 um from every group seeds a near group of its own, and detailed
+placement then legalizes the new cells among the placed ones. In revision
+A's layout with the tracker's row settings, legalization had moved
+u_regs.hs_rdata[30] by 13 um, to 37.4 um from the nearest group (run record
+release-1.6).
 
 The floorplan check in CI holds the groups to this plan on the placed
 design: the mix of every group (full or near), every register within
@@ -1483,17 +1505,8 @@ the half-cycle read (section Budgets at 11.111 ns); with the placer free,
 model maps' port-0 flops went to the far face of their macro, and the
 repairs led their nets round the macros at the west edge.
 
-pix_clk's trunk ends at the core's centre as in revision A, but there the
-grade's tree starts with four levels of clock inverters (16 taps) in place
-of the tree builder's upper levels. Each level cuts its region at the
-median of its sinks across the longer side, and each tap stands at the
-median point of its half's sinks, moved off any macro. Each inverter stands
-at its parent's point and drives the wire to its own. Every gate input,
-free register and macro clock pin goes to its nearest tap, and the builder
-builds the tree below each tap. Taps more than 0.1 ns ahead of the latest
-get up to six buf_8 cells in front of them. Without the taps the builder's
-first splits followed the sinks and moved the insertion delay by 0.45 ns
-between placements of one netlist (run record clock-tree-3).
+pix_clk's tree is revision A's: the trunk to the core's centre and the tap
+tree below it (section Clock tree).
 
 The layout flow's own constraints leave both test pins free, as revision
 A's do, but start no setup path at them: both sign-off modes hold them
@@ -1727,8 +1740,8 @@ core's centre, on the pin's row, which crosses line buffer 1. The SRAMs'
 obstructions fill met3 at that row and nearly all of met4, so the trunk's
 net runs round the macro through the channel north or south of it: about
 1.3 mm of wire against revision A's 0.95 mm, by estimate some 0.1 ns more
-on the trunk. Below it stands the grade's tap tree (section Layout of the
-grade): four levels of clock inverters, 16 taps at the medians of their
+on the trunk. Below it stands revision A's tap tree (section Clock
+tree): four levels of clock inverters, 16 taps at the medians of their
 sinks, each tap's tree built below it, early taps padded with buf_8
 cells. The builder hangs each macro clock pin off its tap's tree by a
 couple of buffers while the registers behind clock gates sit deeper, so

@@ -187,6 +187,17 @@ export CLOCK_TAP_DELAY = sky130_fd_sc_hd__buf_8
 # stayed 0.58 ns ahead and skew was 0.660 ns (run record grade90-closure).
 export CLOCK_TAP_SPLIT = median
 export CLOCK_TAP_DELAY_MOST = 6
+# Macro clock pins more than 0.3 ns before the latest register get up to
+# six clkbuf_2 cells in front of them (flow/clock_macro_pins.tcl). The tap
+# tree hangs a macro pin off its tap's tree by a couple of buffers while the
+# registers behind clock gates sit deeper: in the compact derivative's first
+# layout with its flow constraints the record FIFO's write clock came
+# 0.90 ns before the latest register, and in revision A's layout with the
+# tap tree line buffer 0's port-0 clock 1.07 ns before, over the 0.7 ns skew
+# bound (run record release-1.6).
+export CLOCK_MACRO_BALANCE = 0.3
+export CLOCK_MACRO_DELAY = sky130_fd_sc_hd__clkbuf_2
+export CLOCK_MACRO_DELAY_MOST = 6
 # Margins of the flow's repairs beyond the SDC. Release 1.0 left hold at
 # sign-off 0.03 ns under the flow's own fast-corner figure, so a hold margin
 # of 0.08 ns keeps about 0.05 ns in hand; 0.15 ns cost some 400 more cells.

@@ -30,17 +30,6 @@ export PLACE_DENSITY = 0.60
 export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/sram_capture.tcl
 export SRAM_CAPTURE_DEPTH = 20
 
-# Clock tree
-# Revision A's tap tree, built for this placement
-# Macro clock pins more than 0.3 ns before the latest register get up to
-# four clkbuf_2 cells in front of them (flow/clock_macro_pins.tcl): in the
-# first layout with the derivative's flow constraints the record FIFO's
-# write clock came 0.90 ns before the latest register, over the 0.7 ns
-# skew bound.
-export CLOCK_MACRO_BALANCE = 0.3
-export CLOCK_MACRO_DELAY = sky130_fd_sc_hd__clkbuf_2
-export CLOCK_MACRO_DELAY_MOST = 4
-
 # Spare cells
 export SPARE_COVER_GATES = 1
 

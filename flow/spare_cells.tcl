@@ -14,7 +14,8 @@
 # smaller mix (SPARE_NEAR_MIX) where a register of SPARE_NEAR_REACHES has
 # no group of either kind within that shorter reach: a fix there is driven
 # by the small cells beside the register, which hold the slew limit over
-# a short wire only.
+# a short wire only. The near groups stand where each reaches the most
+# registers still uncovered.
 #
 # Detailed placement can then push a register out of its near reach: in
 # revision A's layout with the tracker's row settings, a register-file flop
@@ -139,13 +140,81 @@ proc spare_cover { registers reaches dbu existing } {
   return $centres
 }
 
+# Cover of the near groups: each new group stands at the register, among
+# those with a near reach, that reaches the most registers still uncovered.
+# On revision A's placement with the tracker's row settings, the seeded
+# cover above took 56 near groups, 2.00% of the placed cell area with the
+# full groups, where this one takes 47.
+proc spare_cover_most { registers reaches dbu existing } {
+  set points {}
+  set candidates {}
+  foreach register $registers {
+    lassign $register x y name
+    set um [spare_reach $reaches $name]
+    if { $um < 0 } { continue }
+    set reach [expr { $um * $dbu }]
+    lappend candidates [list $x $y]
+    set near 0
+    foreach centre $existing {
+      lassign $centre cx cy
+      if { hypot($x - $cx, $y - $cy) <= $reach } { set near 1; break }
+    }
+    if { !$near } { lappend points [list $x $y $reach] }
+  }
+
+  # Registers that each candidate reaches
+  set reached {}
+  foreach candidate $candidates {
+    lassign $candidate cx cy
+    set list {}
+    set index 0
+    foreach point $points {
+      lassign $point x y reach
+      if { hypot($x - $cx, $y - $cy) <= $reach } { lappend list $index }
+      incr index
+    }
+    lappend reached $list
+  }
+
+  set covered [lrepeat [llength $points] 0]
+  set left [llength $points]
+  set centres {}
+  while { $left > 0 } {
+    set best -1
+    set best_count 0
+    set index 0
+    foreach list $reached {
+      set count 0
+      foreach point $list {
+        if { ![lindex $covered $point] } { incr count }
+      }
+      if { $count > $best_count } {
+        set best $index
+        set best_count $count
+      }
+      incr index
+    }
+    if { $best < 0 } {
+      utl::error FLW 990 "Spare cells: $left registers lie out of reach of every candidate centre."
+    }
+    lappend centres [lindex $candidates $best]
+    foreach point [lindex $reached $best] {
+      if { ![lindex $covered $point] } {
+        lset covered $point 1
+        incr left -1
+      }
+    }
+  }
+  return $centres
+}
+
 set topup [expr { [info exists spare_topup] && $spare_topup }]
 set group 0
 if { !$topup } {
   set full_centres [spare_cover $registers [spare_setting SPARE_REACHES] $dbu {}]
   set near_centres {}
   if { [spare_setting SPARE_NEAR_REACHES] != "" } {
-    set near_centres [spare_cover $registers [spare_setting SPARE_NEAR_REACHES] $dbu $full_centres]
+    set near_centres [spare_cover_most $registers [spare_setting SPARE_NEAR_REACHES] $dbu $full_centres]
   }
 } else {
   # Centres of the legalized groups
