@@ -1,12 +1,9 @@
 # Spare cell groups
 # A group stands where registers are, so that a late fix finds its gates
-# near any register. Groups are laid out by a greedy cover: the first
-# register (south to north) that no group reaches seeds a group at the
-# register nearest to the mean of the uncovered registers within reach of
-# the seed, so the group stands in a row among them and not over a macro.
-# Taking that mean over half the reach, as release 1.2 did, gave 71 full
-# and 49 near groups, 2.09% of the placed cell area; over the whole reach,
-# fewer groups cover the same registers.
+# near any register. A group stands at a register, so it stands in a row
+# among registers and not over a macro. Release 1.2 seeded each group at
+# the first register (south to north) that no group reached, and release
+# 1.6 places each where it reaches the most registers still uncovered.
 #
 # Two covers are made. The first places full groups (SPARE_MIX) so that
 # every register has one within its module's reach (SPARE_REACHES, a list
@@ -14,8 +11,9 @@
 # smaller mix (SPARE_NEAR_MIX) where a register of SPARE_NEAR_REACHES has
 # no group of either kind within that shorter reach: a fix there is driven
 # by the small cells beside the register, which hold the slew limit over
-# a short wire only. The near groups stand where each reaches the most
-# registers still uncovered.
+# a short wire only. Both covers place each group where it reaches the most
+# registers still uncovered (spare_cover_most); the seeded cover below
+# serves the groups added after legalization.
 #
 # Detailed placement can then push a register out of its near reach: in
 # revision A's layout with the tracker's row settings, a register-file flop
@@ -140,14 +138,17 @@ proc spare_cover { registers reaches dbu existing } {
   return $centres
 }
 
-# Cover of the near groups: each new group stands at the register, among
-# those with a near reach, that reaches the most registers still uncovered.
-# On revision A's placement with the tracker's row settings, the seeded
-# cover above took 56 near groups, 2.00% of the placed cell area with the
-# full groups, where this one takes 47.
+# Cover by the most reached: each new group stands at the register, among
+# those with a reach, that reaches the most registers still uncovered. On
+# revision A's placement with the tracker's row settings, the seeded cover
+# above took 56 near groups, and with the one added after legalization the
+# spare cells came to 2.00% of the placed cell area, over the 2% bound.
+# Registers are bucketed by the longest reach, so that each candidate is
+# tested against its neighbourhood only.
 proc spare_cover_most { registers reaches dbu existing } {
   set points {}
   set candidates {}
+  set size 0.0
   foreach register $registers {
     lassign $register x y name
     set um [spare_reach $reaches $name]
@@ -159,38 +160,60 @@ proc spare_cover_most { registers reaches dbu existing } {
       lassign $centre cx cy
       if { hypot($x - $cx, $y - $cy) <= $reach } { set near 1; break }
     }
-    if { !$near } { lappend points [list $x $y $reach] }
+    if { !$near } {
+      lappend points [list $x $y $reach]
+      set size [expr { max($size, $reach) }]
+    }
+  }
+  set count [llength $points]
+  if { $count == 0 } { return {} }
+
+  set buckets [dict create]
+  set index 0
+  foreach point $points {
+    lassign $point x y
+    dict lappend buckets "[expr { int(floor($x / $size)) }],[expr { int(floor($y / $size)) }]" $index
+    incr index
   }
 
-  # Registers that each candidate reaches
+  # Points that each candidate reaches, and the candidates that reach each point
   set reached {}
+  set counts {}
+  set index 0
   foreach candidate $candidates {
     lassign $candidate cx cy
+    set column [expr { int(floor($cx / $size)) }]
+    set row [expr { int(floor($cy / $size)) }]
     set list {}
-    set index 0
-    foreach point $points {
-      lassign $point x y reach
-      if { hypot($x - $cx, $y - $cy) <= $reach } { lappend list $index }
-      incr index
+    for { set i -1 } { $i <= 1 } { incr i } {
+      for { set j -1 } { $j <= 1 } { incr j } {
+        set key "[expr { $column + $i }],[expr { $row + $j }]"
+        if { ![dict exists $buckets $key] } { continue }
+        foreach point [dict get $buckets $key] {
+          lassign [lindex $points $point] x y reach
+          if { hypot($x - $cx, $y - $cy) <= $reach } {
+            lappend list $point
+            lappend reachers($point) $index
+          }
+        }
+      }
     }
     lappend reached $list
+    lappend counts [llength $list]
+    incr index
   }
 
-  set covered [lrepeat [llength $points] 0]
-  set left [llength $points]
+  set covered [lrepeat $count 0]
+  set left $count
   set centres {}
   while { $left > 0 } {
     set best -1
     set best_count 0
     set index 0
-    foreach list $reached {
-      set count 0
-      foreach point $list {
-        if { ![lindex $covered $point] } { incr count }
-      }
-      if { $count > $best_count } {
+    foreach reach_count $counts {
+      if { $reach_count > $best_count } {
         set best $index
-        set best_count $count
+        set best_count $reach_count
       }
       incr index
     }
@@ -199,9 +222,11 @@ proc spare_cover_most { registers reaches dbu existing } {
     }
     lappend centres [lindex $candidates $best]
     foreach point [lindex $reached $best] {
-      if { ![lindex $covered $point] } {
-        lset covered $point 1
-        incr left -1
+      if { [lindex $covered $point] } { continue }
+      lset covered $point 1
+      incr left -1
+      foreach candidate $reachers($point) {
+        lset counts $candidate [expr { [lindex $counts $candidate] - 1 }]
       }
     }
   }
@@ -211,7 +236,7 @@ proc spare_cover_most { registers reaches dbu existing } {
 set topup [expr { [info exists spare_topup] && $spare_topup }]
 set group 0
 if { !$topup } {
-  set full_centres [spare_cover $registers [spare_setting SPARE_REACHES] $dbu {}]
+  set full_centres [spare_cover_most $registers [spare_setting SPARE_REACHES] $dbu {}]
   set near_centres {}
   if { [spare_setting SPARE_NEAR_REACHES] != "" } {
     set near_centres [spare_cover_most $registers [spare_setting SPARE_NEAR_REACHES] $dbu $full_centres]
