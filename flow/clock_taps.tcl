@@ -4,8 +4,12 @@
 # whose region holds shallow branches comes out early. Each tap whose
 # latest sink is more than CLOCK_TAP_BALANCE ns before the latest of all
 # taps gets one more CLOCK_TAP_DELAY cell in front of its input, at most
-# CLOCK_TAP_DELAY_MOST, kept only while its latest sink stays no later
-# than that of the latest tap. The tap cell itself keeps its size: taps made
+# CLOCK_TAP_DELAY_MOST, kept only while its latest sink stays
+# CLOCK_TAP_GUARD ns or more before that of the latest tap. The repairs and
+# the legalization after balancing move the delayed taps' trees: in the
+# grade's layout with the tracker's row settings, a tap left 13 ps before
+# the latest came out 0.094 ns after it, 12 ps over the 3.35 ns bound (run
+# record release-1.6). The tap cell itself keeps its size: taps made
 # smaller to the same end drove their branch on clkinv_8, and left 26 pins
 # up to 0.556 ns at sign-off's slow corner, over the 0.5 ns limit.
 
@@ -134,7 +138,7 @@ for { set round 1 } { $round <= $::env(CLOCK_TAP_DELAY_MOST) } { incr round } {
   set undone 0
   foreach pair $added {
     lassign $pair tap delay
-    if { [dict get $latest $tap] > $target } {
+    if { [dict get $latest $tap] > $target - $::env(CLOCK_TAP_GUARD) } {
       remove_delay [dict get $taps $tap] $delay
       incr undone
     } else {

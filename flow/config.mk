@@ -177,6 +177,7 @@ export CLOCK_TAP_LEAST = 50
 # the earliest tap stayed at 2.927 ns against 3.004 ns with buf_8.
 export CLOCK_TAP_BALANCE = 0.1
 export CLOCK_TAP_DELAY = sky130_fd_sc_hd__buf_8
+export CLOCK_TAP_GUARD = 0.05
 # Regions are cut at the median of their sinks, and each tap stands at the
 # median point of its half's sinks. With halves of the core, the released
 # netlist's leaves held 206 to 819 sinks and the busiest tap's tree set the
