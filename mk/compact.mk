@@ -136,7 +136,7 @@ compact-counters: $(COMPACT_RTL_FILES)
 # The floorplan's core must follow the utilization rule, and its die the
 # figures that the specification fixes. The check must fail on revision A's
 # outline against the derivative's netlist.
-COMPACT_DIE := 1679.000 2510.560
+COMPACT_DIE := 1679.920 2513.280
 COMPACT_OUTLINE_CHECKS := outline,macros,pins
 
 .PHONY: compact-outline compact-outline-fails
@@ -157,7 +157,7 @@ compact-outline-fails: $(KIT_FILES)
 	    $(addprefix --lef ,$(CHECK_LEFS)) > $(COMPACT)/outline_fails.log 2>&1; then \
 	  cat $(COMPACT)/outline_fails.log; echo "The outline check passed revision A's outline."; exit 1; \
 	fi
-	grep 'FAIL outline: core width 1922.800 um, the rule gives 1658' $(COMPACT)/outline_fails.log
+	grep 'FAIL outline: core width 1922.800 um, the rule gives 1659' $(COMPACT)/outline_fails.log
 	@echo "The derivative's outline check failed on revision A's outline, as it must."
 
 # Tracker loop on the derivative's RTL: revision A's figure, inside the
