@@ -1059,13 +1059,18 @@ from a spare, so that the spare drives the long wire. That is a limit of
 the plan, not checked by any run.
 
 The groups are added by flow/spare_cells.tcl after global placement, before
-legalization, in two covers. The first places full groups: a register that
-no group reaches yet seeds a group at the register nearest to the mean of
-the uncovered registers within reach of the seed, so that a group always
-stands in a row among registers, never over a macro or in the free south
-end; the reaches are those above (SPARE_REACHES). The second places near
-groups where a register of the register file has no group of either kind
-within 27 um (SPARE_NEAR_REACHES). The gates are dont_touch. The flop is
+legalization, in two covers. The first places full groups with the reaches
+above (SPARE_REACHES), the second near groups where a register of the
+register file has no group of either kind within 27 um
+(SPARE_NEAR_REACHES). Each group of a cover stands at the register that
+reaches the most registers still uncovered, so that a group always stands
+in a row among registers, never over a macro or in the free south end.
+Until release 1.5 each group was seeded at the first uncovered register
+from the south and moved to the register nearest the mean of its
+neighbours; on revision A's placement with the tracker's row settings that
+cover, with the one group added after legalization, took 2.00% of the
+placed cell area, over the bound, and the grade's 2.02% (run record
+release-1.6). The gates are dont_touch. The flop is
 left free, because the tree builder stops on a dont_touch register, and its
 clock is tied low, so it is no clock sink. Spare flops join no scan chain.
 
