@@ -526,7 +526,7 @@ An enable flop would keep its clock and a multiplexer switching on every
 cycle. The groups are the row and record FIFO entries, the record flags and
 landing slots, the remap slots and start values, the compare model words,
 the sequencer entries, the SRAM read-data captures, the register file's
-access, result, view and counter registers, the tracker's walls and filter,
+access, result, view and counter registers, the tracker's walls, row settings and filter,
 the cluster bitmaps, records and spans, and the stitcher's views, pair sums
 and search levels. Each element of a gated array has its register in its
 own generate scope. A gate in front of registers with an asynchronous reset
@@ -537,7 +537,7 @@ The table gives every gate, with gates that differ only in an index on one
 row, the registers behind them in the routed design and the share of
 pix_clk or pclk cycles in which they pass the clock on the workload. It is
 written by ``scripts/gate_duty.py --run build/signoff/biarritz_swi`` from
-run release-1.1.
+run release-1.6.
 
 .. list-table::
    :header-rows: 1
@@ -746,6 +746,10 @@ run release-1.1.
      - 1
      - 99
      - 0.2%
+   * - u_tracker.u_settings_gate
+     - 1
+     - 68
+     - 0.2%
    * - u_tracker.u_update_gate
      - 1
      - 81
@@ -926,7 +930,7 @@ sharing the gate's clock, enable and test enable; a lone register joins the
 nearest copy within 250 um, else it gets a copy of its own. Every gate and
 copy then stands at the centre of its registers, and a group of more than
 32 registers is cut in two at the median of its longer side until none is
-larger. The 119 gates of release 1.3 have 273 copies. The trees behind the
+larger. In run release-1.6 revision A's 120 gates have 312 copies. The trees behind the
 gates and their copies are built first, of buffers only, so that the tree
 below the trunk can balance them; each gate drives its own tree. After the
 trees, every tree cell whose loads see a slow edge at the slow corner is
@@ -960,10 +964,13 @@ revision A's layout with the tracker's row settings came to 3.583 ns after
 the tree with the builder's upper levels (run record release-1.6). The
 released tree is held to 3.35 ns, 0.15 ns under the limit.
 
-Measured on the routed design of run release-1.3 by the project's clock
-check at the slow corner, over 8,647 register and 18 macro clock pins:
-insertion delay 3.144 ns and skew 0.380 ns (3.279 ns and 0.353 ns in release
-1.2, 3.419 ns and 0.376 ns in release 1.1).
+Measured by the project's clock check at the slow corner in run
+release-1.6, over 8,715 register and 18 macro clock pins: insertion delay
+3.006 ns and skew 0.355 ns after the tree on placement estimates, and
+2.882 ns and 0.398 ns on the routed design with the hand-off extraction.
+With the builder's upper levels, release 1.3's routed tree read 3.144 ns
+and 0.380 ns (3.279 ns and 0.353 ns in release 1.2, 3.419 ns and 0.376 ns in
+release 1.1).
 
 Sign-off level
 ~~~~~~~~~~~~~~
@@ -1565,18 +1572,19 @@ own netlist at 60%, 1.5 times as tall (north-south) as it is wide, inset
 10 um from the die and rounded up to whole sites and rows:
 
 =============================  =====================================
-Standard cells (scan flops)    384,304.8 um2
+Standard cells (scan flops)    386,792.2 um2
 Macros                         2,091,716.6 um2
-Core                           1,658.76 x 2,488.80 um (4.128 mm2)
-Utilization                    59.98%
-Die                            1,679.00 x 2,510.56 um (4.215 mm2)
+Core                           1,659.68 x 2,491.52 um (4.135 mm2)
+Utilization                    59.94%
+Die                            1,679.92 x 2,513.28 um (4.222 mm2)
 Core origin                    (10.12, 10.88) um
 =============================  =====================================
 
-The die is 74.6% of revision A's 5.650 mm2. The figures are fixed here:
-the netlist is revision A1's and does not change, and the floorplan check
-holds the layout's core to the rule and these figures (``make
-compact-outline``, which fails on revision A's outline).
+The die is 74.7% of revision A's 5.650 mm2. The figures are those of
+revision A1's netlist with the tracker's row settings, and the floorplan
+check holds the layout's core to the rule and these figures (``make
+compact-outline``, which fails on revision A's outline). Layout r4 of
+release 1.5's netlist had a die of 1,679.00 x 2,510.56 um.
 
 Floorplan
 ~~~~~~~~~
