@@ -79,19 +79,20 @@ variables must be set to reproduce its figures. Such a session reproduced
 every sign-off slack of the three revisions within 0.43 ps, in both modes
 at all three corners, at every port path as well (run release-1.3; ``make
 handoff-check`` repeats it). The table gives revision A's figures, which revision
-A1 repeats; revision B's differ only at its ports (stream budgets of 7.0 and
-6.9 ns), with a worst setup slack of 0.191 ns at ss,
-both at m_def_tready, and hold of 0.094 ns at ff.
+A1 repeats. Revision B's differ only at its ports (stream budgets of 7.0 and
+6.9 ns). Its worst setup slack is revision A's at ss, and 3.181 ns at tt and
+4.216 ns at ff, both at m_def_tready. Its worst hold slack at ss is
+0.324 ns.
 
 ======  =============  ===================  =====================
 Mode    Corner         Worst setup slack    Worst hold slack
 ======  =============  ===================  =====================
-func    ss_100C_1v60   0.308 ns             0.305 ns
-func    tt_025C_1v80   4.140 ns             0.201 ns
-func    ff_n40C_1v95   4.729 ns             0.094 ns
-shift   ss_100C_1v60   8.361 ns             0.305 ns
-shift   tt_025C_1v80   10.724 ns            0.201 ns
-shift   ff_n40C_1v95   11.685 ns            0.094 ns
+func    ss_100C_1v60   0.533 ns             0.314 ns
+func    tt_025C_1v80   4.538 ns             0.188 ns
+func    ff_n40C_1v95   5.018 ns             0.090 ns
+shift   ss_100C_1v60   9.115 ns             0.314 ns
+shift   tt_025C_1v80   11.100 ns            0.188 ns
+shift   ff_n40C_1v95   11.870 ns            0.090 ns
 ======  =============  ===================  =====================
 
 The timing models are written from the functional SDC without its driving
@@ -141,7 +142,7 @@ Pin order
 East-edge pins are on met3 at a 10 um pitch, north-edge pins on met2 at
 about 10 um. biarritz_swi_pins.txt of each revision lists every pin with its
 position, from north to south on the east edge and from west to east on the
-north edge. In revision A (run release-1.3, pins unchanged since release 1.0):
+north edge. In revision A (run release-1.6, pins unchanged since release 1.0):
 
 =====================================================  ============  ====================
 East edge, north to south                              Pins          Centres (y, um)
@@ -159,7 +160,7 @@ m_row_tdata[31] down to m_row_tdata[0]
 Revision B keeps every pin of revision A except the m_def group, which moves
 to the south end of the east edge: m_def_tdata[0] at y = 380.00 um down to
 m_def_tdata[31], then m_def_tlast, m_def_tready and m_def_tvalid at 40.00 um
-from the south-east corner, at the same pitch and layer (run release-1.3,
+from the south-east corner, at the same pitch and layer (run release-1.6,
 which also checks them with ``make revb-pins``). Revision A1 keeps revision
 A's pins. The north edge holds 104 pins in every revision: pclk, presetn,
 pix_rst_n, APB, scan_en, test_mode, scan_in and scan_out.
@@ -168,7 +169,7 @@ Clocks
 ------
 
 pix_clk enters at the middle of the east edge, goes through a two-inverter
-trunk to the centre of the core and reaches 8,647 register and 18 macro
+trunk to the centre of the core and reaches 8,715 register and 18 macro
 clock pins. For balancing with the crossbar's ports, the top should treat
 the block's pix_clk pin as a sink whose registers clock this late:
 
@@ -176,21 +177,29 @@ the block's pix_clk pin as a sink whose registers clock this late:
 Corner         Arrival at the mean     Earliest pin    Latest pin
                register, early/late
 =============  ======================  ==============  ==============
-ss_100C_1v60   2.773 / 3.065 ns        2.764 ns        3.144 ns
+ss_100C_1v60   2.773 / 3.065 ns        2.484 ns        2.882 ns
 tt_025C_1v80   1.561 / 1.726 ns
 ff_n40C_1v95   1.043 / 1.153 ns
 =============  ======================  ==============  ==============
 
 The table gives revision A. At the slow corner its insertion delay is
-3.144 ns and its skew 0.380 ns over all 8,665 pins, against the
-specification's 3.5 and 0.7 ns. The clock networks of revisions B and A1
-are revision A's. These come from the project's clock check on the
-hand-off parasitics (run release-1.3). The arrivals at the mean
-register come from the same sessions that resolve the port delays. pclk
-reaches its registers 0.88 ns after its pin on average at the slow corner
-(sign-off's mean clock arrival). Behind the trunk, 119 clock gates and 273
-copies of them, each at the centre of its registers, gate most of them;
-the tree is balanced across them.
+2.882 ns and its skew 0.398 ns over all 8,733 pins, against the
+specification's 3.5 and 0.7 ns. Revisions B, A1 and B1 keep revision A's
+clock network. The same check gives 2.886 ns and 0.397 ns for revisions B
+and B1, and revision A's figures for revision A1. These come from the
+project's clock check on the hand-off parasitics (run release-1.6). The
+arrivals at the mean register come from the same sessions that resolve the
+port delays. pclk reaches its registers 0.735 ns after its pin on average
+at the slow corner (sign-off's mean clock arrival).
+
+Every level has the same kind of tree. At the trunk's end stand four levels
+of clock inverters, 16 taps, each at the median of its sinks, and the tree
+builder builds the tree below each tap (the specification, section Clock
+tree). Behind the taps, 120 clock gates and 312 copies of them, each at the
+centre of its registers, gate most of the registers. Taps that arrive early
+get buf_8 cells in front of them, and a macro clock pin more than 0.3 ns
+before the latest register gets up to six clkbuf_2 cells, so that the tree
+is balanced across gated registers, free registers and macros.
 
 Power grid
 ----------
@@ -206,9 +215,8 @@ of 1.6 um every 30 um carry it down to the met1 rails, and the met5 straps drop
 onto the SRAMs' vccd1 and vssd1 pins on met4 where they cross them.
 
 The specification allows the block 3% of the 1.8 V supply, 54 mV, of static
-drop per rail. Fed at the strap ends, run release-1.3 measured 3.78 mV on
-VPWR (0.21%, worst at u_line_buf_0) and 3.12 mV on VGND (0.17%, worst at
-u_row_buf_0), at
+drop per rail. Fed at the strap ends, run release-1.6 measured 3.82 mV on
+VPWR (0.21%) and 3.14 mV on VGND (0.17%), both worst at u_line_buf_0, at
 the typical corner. The block thus uses about 7% of its
 allowance, and the rest is
 left to the top's grid up to the strap ends.
@@ -217,10 +225,10 @@ Power
 -----
 
 On the workload of the testbench (one row every 280 cycles at 75 MHz) the
-block draws 94.3 mW at the typical corner, about 52 mA at 1.8 V, of which
-23.2 mW in standard cells (run release-1.3; 104.9 mW before the clock gates
+block draws 96.1 mW at the typical corner, about 53 mA at 1.8 V, of which
+25.0 mW in standard cells (run release-1.6; 104.9 mW before the clock gates
 of release 1.1). The nine SRAMs are counted at 4 mW for each 256x32 macro
-and 5 mW for each 512x32 macro, 40 mW in all. The block has 119 clock gates,
+and 5 mW for each 512x32 macro, 40 mW in all. The block has 120 clock gates,
 whose enables are idle for most of a line period; the specification lists
 them with their duty on the workload.
 
@@ -243,9 +251,9 @@ Capture                1            0           Functional paths, synchronizers 
 =====================  ===========  ==========  ============================================
 
 Scan uses mux-D scan flops in eight chains. Chains 0 to 6 run from
-scan_in[0..6] to scan_out[0..6] on pix_clk, five of 1,235 flops and two of
-1,236. Chain 7 runs from scan_in[7] to scan_out[7] on pclk with 137 flops
-(run release-1.3). Chains never mix clocks. Shift is timed at 40 ns
+scan_in[0..6] to scan_out[0..6] on pix_clk, each of 1,245 flops. Chain 7
+runs from scan_in[7] to scan_out[7] on pclk with 137 flops (run
+release-1.6). Chains never mix clocks. Shift is timed at 40 ns
 (25 MHz) on both clocks, and the reset pins must be held inactive while
 shifting. Capture has no SDC of its own. Every chain was flushed in simulation on
 the final netlists of revisions A, B and A1 (run release-1.3); revision A1
@@ -255,21 +263,27 @@ Spare cells
 -----------
 
 Revision A carries spare gates for fixes in the metal masks alone, in two
-kinds of groups (run release-1.3): 61 full groups, each with two NAND2, two
+kinds of groups (run release-1.6): 62 full groups, each with two NAND2, two
 NOR2, two inverters, an AND-OR and an OR-AND gate, a 2:1 mux, an XOR, a
 buf_2 and a buf_8, a flop with an asynchronous reset and an antenna diode;
-and 41 near groups in the register file, each with a 2:1 mux, an AND-OR
+and 52 near groups in the register file, each with a 2:1 mux, an AND-OR
 and an OR-AND gate, a NAND2, a NOR2, an inverter and a buf_2. All have
-their inputs tied low by the group's own tie cell. In all 1,243 cells with
-8,027.7 um2 (1.63% of the standard-cell area) and 4.25 nW of leakage at the
-typical corner. Every register of the block is within 150 um of a full
-group, and every register of the register file within about 27 um of a
-group, the distance over which the small cells beside its registers hold
-the slew limit at the slow corner with a spare input as their load (the
-specification, section Spare cells). The spare cells are instances named
+their inputs tied low by the group's own tie cell. In all 1,346 cells with
+8,585.7 um2 (1.75% of the standard-cell area of the routed block, 1.91% of
+the placed one, which the plan's 2% bound counts) and 4.56 nW of leakage at
+the typical corner. Each group stands at the register from which it reaches
+the most registers not yet covered. Every register of the block is within
+150 um of a full group (the farthest 146.8 um). The near groups are placed
+so that every register of the register file lies within 27 um of a group,
+the distance over which the small cells beside its registers hold the slew
+limit at the slow corner with a spare input as their load. Legalization
+then moves registers, so a register of the register file that ends more
+than 27 + 4 um from every group gets a near group of its own. Two of the 52
+near groups were added so, and the farthest register of the register file
+stands 30.3 um from a group (the specification, section Spare cells). The spare cells are instances named
 spare_NNN_KIND in the netlist and the LEF's obstructions cover them. They
 switch nothing, and their flops are tied in reset with the clock low, so
-they are no clock sinks and join no scan chain. Revision A1 uses 11 of
+they are no clock sinks and join no scan chain. Revision A1 uses 12 of
 them.
 
 Revision A1
@@ -290,7 +304,7 @@ via4 and met5, which carry the grid and the straps shared with the top, are
 unchanged, and so are every cell and its place. The hand-off folder
 build/handoff/revA1 has the same files as revision A's, and reva1.tcl, the
 script that made it. Revision A1 is signed off like revision A, slew at the
-slow corner included (run release-1.3).
+slow corner included (run release-1.6).
 
 Revision B keeps revision A's behaviour: a clear that meets an increment
 leaves zero. Revision B1 is the stepping that carries revision A1's
@@ -342,31 +356,32 @@ at no fixed cycle.
 Timing. pix_clk's period is 11.111 ns, and the crossing and reset bounds
 are 11.111 ns in both modes. The grade's SDCs are revision A's with those
 numbers (constraints/grade90). Its sign-off figures, both modes at each
-corner (release run release-1.4):
+corner (run release-1.6):
 
 ======  =============  ===================  =====================
 Mode    Corner         Worst setup slack    Worst hold slack
 ======  =============  ===================  =====================
-func    ss_100C_1v60   0.661 ns             0.320 ns
-func    tt_025C_1v80   3.456 ns             0.158 ns
-func    ff_n40C_1v95   4.212 ns             0.092 ns
-shift   ss_100C_1v60   5.702 ns             0.395 ns
-shift   tt_025C_1v80   8.365 ns             0.208 ns
-shift   ff_n40C_1v95   9.332 ns             0.098 ns
+func    ss_100C_1v60   0.451 ns             0.296 ns
+func    tt_025C_1v80   3.401 ns             0.131 ns
+func    ff_n40C_1v95   4.172 ns             0.073 ns
+shift   ss_100C_1v60   5.370 ns             0.385 ns
+shift   tt_025C_1v80   8.136 ns             0.191 ns
+shift   ff_n40C_1v95   9.188 ns             0.092 ns
 ======  =============  ===================  =====================
 
-The grade's pix_clk tree starts with 16 taps of clock inverters below the
-trunk's end, so its latencies differ from revision A's: at the slow corner
-the mean register arrival is 2.833 ns, the insertion delay 2.956 ns and the
-skew 0.328 ns over 9,085 clock pins (1.609 ns and 1.088 ns of mean arrival
-at the typical and fast corners). pclk reaches its registers 0.737 ns
-after its pin at the slow corner. The timing views (Liberty of each corner,
+The grade's pix_clk tree is built as revision A's is, the trunk and the
+16 taps, on the grade's own placement and registers, so its latencies
+differ from revision A's: at the slow corner the mean register
+arrival is 3.041 ns, the insertion delay 3.239 ns and the skew 0.392 ns
+over 9,153 clock pins (1.731 ns and 1.171 ns of mean arrival at the
+typical and fast corners). pclk reaches its registers 0.742 ns after its
+pin at the slow corner. The timing views (Liberty of each corner,
 written in a session of its own) hold these latencies.
 
-Power. 115.6 mW on the workload at the typical corner, 30.3 mW of it in
+Power. 116.7 mW on the workload at the typical corner, 31.4 mW of it in
 standard cells, with the macros taken at 4.8 mW per 256x32 and 6.0 mW per
 512x32 (90/75 of revision A's figures). The static drop is 0.25% on VPWR
-(4.57 mV) and 0.21% on VGND (3.76 mV).
+(4.57 mV) and 0.21% on VGND (3.78 mV).
 
 Spare cells. 70 full and 50 near groups, 1,450 cells and 9,334 um2 (1.83%
 of the cell area). The plan is revision A's, with the clock gates covered
@@ -376,19 +391,19 @@ Compact derivative
 ------------------
 
 The compact derivative has revision A1's function, registers and firmware
-in a smaller outline, 1,679.00 x 2,510.56 um (4.215 mm2, three quarters of
+in a smaller outline, 1,679.92 x 2,513.28 um (4.222 mm2, three quarters of
 revision A's die). Its sign-off level is biarritz_swi_compact, its hand-off
 folder build/handoff/compact, and ``make compact-layout`` builds it. It
 keeps revision A's edges, layers, pin order and pitch, with the positions
 that the smaller die gives (Biarritz-SWI interface, section Outline and
-pin positions): pix_clk at the middle of the east edge, y = 1,255.28 um,
-the m_def group from y = 1,985.28 um down, and the 104 north pins centred
-on x = 839.5 um.
+pin positions): pix_clk at the middle of the east edge, y = 1,256.64 um,
+the m_def group from y = 1,986.64 um down, and the 104 north pins centred
+on x = 839.96 um (run release-1.6).
 
 Power. The met5 straps keep revision A's pitch and width and their height
 above the die's south edge: the first VPWR strap at y = 40.88 um, the last
-VGND strap at y = 2,470.88 um, 41 of each, fed at their west and east
-ends, x = 1.0 and 1,678.0 um (signoff/power_sources_compact.toml). They line up with the top's straps
+at y = 2,500.88 um, 42 VPWR and 41 VGND straps, fed at their west and east
+ends, x = 1.0 and 1,678.92 um (signoff/power_sources_compact.toml). They line up with the top's straps
 when the top places the derivative's south edge on the same phase of its
 60 um strap grid as revision A's would be.
 
@@ -396,27 +411,27 @@ Views and constraints. The derivative's timing differs from revision
 A1's, so a top uses the views of build/handoff/compact, never revision A's
 or A1's. Its constraints are revision A's files, resolved on the
 derivative's own layout, so its port delays carry its own clock arrivals.
-Its sign-off figures, both modes at each corner (run record
-compact-closure, layout r4):
+Its sign-off figures, both modes at each corner (run release-1.6):
 
 ======  =============  ===================  =====================
 Mode    Corner         Worst setup slack    Worst hold slack
 ======  =============  ===================  =====================
-func    ss_100C_1v60   0.457 ns             0.291 ns
-func    tt_025C_1v80   5.355 ns             0.205 ns
-func    ff_n40C_1v95   5.522 ns             0.094 ns
-shift   ss_100C_1v60   7.174 ns             0.291 ns
-shift   tt_025C_1v80   9.991 ns             0.205 ns
-shift   ff_n40C_1v95   11.119 ns            0.094 ns
+func    ss_100C_1v60   0.598 ns             0.400 ns
+func    tt_025C_1v80   5.127 ns             0.175 ns
+func    ff_n40C_1v95   5.536 ns             0.078 ns
+shift   ss_100C_1v60   6.734 ns             0.401 ns
+shift   tt_025C_1v80   9.669 ns             0.175 ns
+shift   ff_n40C_1v95   10.922 ns            0.078 ns
 ======  =============  ===================  =====================
 
-Clock. pix_clk's tree is the grade's tap tree, so at the slow corner the
-mean register arrival is 2.792 ns (1.581 ns at the typical corner and
-1.073 ns at the fast one), the insertion delay 2.964 ns and the skew
-0.347 ns over 8,665 clock pins. pclk reaches its registers 0.731 ns after
-its pin at the slow corner.
+Clock. pix_clk's tree is built as revision A's is, the trunk and the 16
+taps, on the derivative's own placement. At the slow corner the mean
+register arrival is 2.712 ns (1.535 ns at the typical corner and 1.045 ns
+at the fast one), the insertion delay 2.873 ns and the skew 0.393 ns over
+8,733 clock pins. pclk reaches its registers 0.965 ns after its pin at the
+slow corner.
 
-Power and drop. 96.27 mW on the workload at the typical corner, 25.18 mW
+Power and drop. 95.86 mW on the workload at the typical corner, 24.76 mW
 of it in standard cells, with the macros at 4 and 5 mW. The static drop is
 0.14% on VPWR (2.59 mV) and 0.13% on VGND (2.34 mV).
 

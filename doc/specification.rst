@@ -1280,8 +1280,11 @@ Run release-1.2 made the change from 18 spares of four full groups, 60 to
 bit's old next state, and broke the 0.5 ns slew limit at the slow corner on
 19 pins (run record reva1-1). Run release-1.3 made it from 11 spares, ten of
 them in the register file's near groups (section Spare cells) and one mux2
-of a full group 48 um away, and routed 50 nets; every pin holds the slew
-limit at sign-off, the tightest at 0.48 ns (run record reva1-2).
+of a full group 48 um away, and routed 50 nets (run record reva1-2). On
+release 1.6's layout of revision A it takes 12 spares for its 9 registers:
+nine cells of seven near groups and a mux2, an a21oi_1 and an inv_2 of one
+full group, 3.6 to 39.7 um from their registers, with 48 nets rerouted and
+no pin over the slew limit at sign-off (run release-1.6).
 
 Revision B1
 -----------

@@ -9,7 +9,8 @@ REVB1_RESULTS := $(REVB1_ECO)/results
 REVB1_REPORTS := $(REVB1_ECO)/reports
 REVB1_SDC := constraints/revb
 REVB1_SIGNOFF_CORES ?= $(NUM_CORES)
-REVB1_SPARES := 11
+# Spares that revision A1's ECO uses on release 1.6's layout of revision A
+REVB1_SPARES := 12
 REVB1_MAKE = $(MAKE) --no-print-directory REVA1_ECO=$(REVB1_ECO) REVA1_FROM=$(REVB_RESULTS) \
   REVA1_BASE=revB REVA1_REVISION=B1 REVA1_ECO_SDC=$(REVB1_SDC)/func.sdc REVA1_HANDOFF_REV=revB1
 

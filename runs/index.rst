@@ -368,3 +368,33 @@ means the stage did not produce that figure.
      - 0
      - SIGNOFF PASS, 29 checks; spares 1.96%; die 4.215 mm2
      - compact-closure
+   * - first release 1.6 run, release 1.5's flow on the mended tracker
+     - ad05348
+     - revision A routed and filled; stopped at its clock step
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - tree 3.583 ns, over 3.5 ns; CI: a register-file flop 37.4 um from a spare group
+     - release-1.6
+   * - development layouts of revision A and the grade with the tap tree, new spare covers and the tap guard
+     - c62ba19 to 8d24519
+     - routed, filled, GDS
+     - --
+     - --
+     - --
+     - 0
+     - 0
+     - A: spares 2.00%, then 1.91%; grade: spares 2.02%, then 1.89%, tree 3.362 ns, then 3.341 ns
+     - release-1.6
+   * - release 1.6, make signoff from a clean checkout, all six levels
+     - a6df800
+     - routed, filled, GDS, views
+     - RELEASE_WNS
+     - 0
+     - RELEASE_HOLD
+     - 0
+     - 0
+     - RELEASE_AREA
+     - release-1.6
