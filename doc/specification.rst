@@ -1018,8 +1018,8 @@ spare-reach`` (scripts/spare_reach.tcl) measures it on revision A's routed
 layout with the sign-off extraction:
 
 * which cells drive the registers' D pins in each module, and of those the
-  weak ones (drive 0 or 1): in the register file 166 of 313, a21oi_1 the
-  most common (81);
+  weak ones (drive 0 or 1): on release 1.3's layout, in the register file
+  166 of 313, a21oi_1 the most common (81);
 * the wire capacitance at which each weak master's output slew reaches
   0.45 ns (10% in hand, as the flow's slew repair keeps, since extracted
   nets came out a few percent over what repair saw) at the module's median
@@ -1032,16 +1032,18 @@ layout with the sign-off extraction:
   over the detour of a route (the 90th percentile of routed length over
   straight distance, 1.33), it gives the reach.
 
-Release 1.3's layout (run release-1.3):
+Release 1.3's layout (run release-1.3), and release 1.6's (run
+release-1.6), on which the median wire is 0.185 fF per um and the detour
+1.34 (the tracker's registers on release 1.6's in parentheses):
 
-===========  =========  ============================  ==============  =======
-Module       Registers  Weak drivers on D             Wire held (um)  Reach
-===========  =========  ============================  ==============  =======
-u_apb        135        38%, a22o_1 at the limit      136             99.2 um
-u_regs       383        53%, a21oi_1 at the limit     44              27.6 um
-u_sequencer  155        96%, o22ai_1 at the limit     36              21.9 um
-u_tracker    262        60%, o2bb2ai_1 at the limit   43              28.5 um
-===========  =========  ============================  ==============  =======
+===========  =========  ============================  ==============  =======  ==========================  =======
+Module       Registers  Weak drivers on D (1.3)       Wire held (um)  Reach    Weak drivers on D (1.6)     Reach
+===========  =========  ============================  ==============  =======  ==========================  =======
+u_apb        135        38%, a22o_1 at the limit      136             99.2 um  46%, a22o_1 at the limit    98.1 um
+u_regs       383        53%, a21oi_1 at the limit     44              27.6 um  48%, a21oi_1 at the limit   28.8 um
+u_sequencer  155        96%, o22ai_1 at the limit     36              21.9 um  94%, o22ai_1 at the limit   23.6 um
+u_tracker    262 (330)  60%, o2bb2ai_1 at the limit   43              28.5 um  60%, a21oi_1 at the limit   29.3 um
+===========  =========  ============================  ==============  =======  ==========================  =======
 
 (``make spare-reach`` prints the other modules too.) The plan uses the
 reach where late fixes are likely:
@@ -1095,12 +1097,16 @@ design: the mix of every group (full or near), every register within
 27 um (plus 5 um for legalization) of a group of either kind, and the spare
 cells at most 2% of the standard-cell area. It fails on the placement with
 all groups taken out, and on the placement with only the near groups taken
-out (``make check-floorplan-fails``). Release 1.3's layout has 61 full and
-41 near groups, 1,243 cells with 8,027.7 um2, 1.63% of the 491,490 um2 of
-standard cells of the routed design; leakage at the typical corner is
-3.29 nW in the full groups and 0.96 nW in the near ones, 4.25 nW in all
-(``make spare-report``). The farthest register is 119.4 um from a full
-group, and the farthest register of the register file 27.7 um from a group.
+out (``make check-floorplan-fails``). Release 1.6's layout has 62 full and
+52 near groups (two of them added after legalization), 1,346 cells with
+8,585.7 um2: 1.91% of the 449,214.6 um2 of standard cells after placement,
+which the bound counts, and 1.75% of the 490,701.9 um2 of the routed
+design. Leakage at the typical corner is 3.34 nW in the full groups and
+1.21 nW in the near ones, 4.55 nW in all (``make spare-report``). The
+farthest register is 146.8 um from a full group, and the farthest register
+of the register file 30.3 um from a group, beyond the 28.8 um reach
+measured on the same layout but inside the check's 27 + 5 um (run
+release-1.6).
 
 Power
 ~~~~~
