@@ -367,8 +367,9 @@ ci:
 # revision B's, and go the same way; the 90 MHz grade is laid out from its
 # own RTL and signed off on its own limits, and so is the compact
 # derivative; the hand-off views of all six come last. Each step runs even
-# when an earlier one failed.
-SIGNOFF_STEPS := layouts signoff-runs signoff-times worst-paths check-final clock-paths clock-stage-fails reva1-scan-sim \
+# when an earlier one failed. The list is expanded when the target runs,
+# since the derivative's steps are set in mk/compact.mk, included below.
+SIGNOFF_STEPS = layouts signoff-runs signoff-times worst-paths check-final clock-paths clock-stage-fails reva1-scan-sim \
   check-floorplan check-floorplan-fails spare-report spare-report-ecos spare-reach apb-cross apb-cross-fails reva1-counters \
   reva1-counters-fails revb-check reva1-eco-fails revb1-counters revb1-counters-fails revb1-check revb1-eco-fails tracker-loop \
   tracker-loop-fails grade90-sdc grade90-design grade90-check-final grade90-checks grade90-counters grade90-equiv \
