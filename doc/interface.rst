@@ -55,13 +55,14 @@ s_pix group, a free slot, pix_clk at the edge's midpoint, a free slot and
 the m_row group. pclk, the resets, APB and scan lie on the north edge on
 met2, centred, in the order of the table above. The compact derivative
 keeps this order and pitch in its smaller outline. Positions are pin
-centres in um from the die's lower-left corner:
+centres in um from the die's lower-left corner, for the compact derivative
+in its layout of run release-1.6:
 
 ============================  ======================  ==============  =========  ==============  ==================
 Level                         Die                     m_def_tvalid    pix_clk    m_row_tdata[0]  North pins
 ============================  ======================  ==============  =========  ==============  ==================
 Revisions A and A1, grade     1,943.04 x 2,907.68     y 2,183.84      1,453.84   1,083.84        x 456.5 to 1,486.5
-Compact derivative            1,679.00 x 2,510.56     y 1,985.28      1,255.28   885.28          x 324.5 to 1,354.5
+Compact derivative            1,679.92 x 2,513.28     y 1,986.64      1,256.64   886.64          x 325.0 to 1,354.9
 ============================  ======================  ==============  =========  ==============  ==================
 
 Revisions B and B1 move the m_def group to the south end of the east edge

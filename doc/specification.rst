@@ -1536,8 +1536,9 @@ crossing bound. Setup repair after routing changes only the cells of
 failing paths.
 
 The grade carries spare groups by revision A's plan (section Spare cells):
-69 full groups and 49 near groups in the register file, 1,427 cells and
-9,188.8 um2, for its 9,204 registers.
+66 full groups and 49 near groups in the register file, one of them added
+after legalization, 1,382 cells and 8,877.3 um2 (1.89% of the placed cell
+area), for its 9,394 registers and clock gates (run release-1.6).
 
 Compact derivative
 ------------------
@@ -1556,10 +1557,10 @@ Function and constraints
 The RTL is revision A's frozen RTL with revision A1's patch
 (eco/reva1_rtl.patch, applied before synthesis) and nothing else, and the
 netlist is revision A1's: the same script and settings as revision A's
-synthesis, 27,489 cells, 8,784 of them registers. Registers, firmware and
-counters are revision A1's (section Revision A1). An RTL change that the
-new outline needs comes as a patch of its own, with the report that
-shows the need as its reason.
+synthesis, 27,729 cells, 8,852 of them registers in run release-1.6.
+Registers, firmware and counters are revision A1's (section Revision A1).
+An RTL change that the new outline needs comes as a patch of its own, with
+the report that shows the need as its reason.
 
 The outline changes no constraint: pix_clk 75 MHz, pclk 50 MHz, scan shift
 at 25 MHz on both clocks, 5.3 ns in on s_pix, 5.0 ns out on m_row and
@@ -1598,13 +1599,13 @@ release 1.5's netlist had a die of 1,679.00 x 2,510.56 um.
 Floorplan
 ~~~~~~~~~
 
-At 1,658.76 um of core width, the model-map column (683.1 um), two columns
+At 1,659.68 um of core width, the model-map column (683.1 um), two columns
 of 256x32 buffers (2 x 479.78 um with 60 um between them) and a 150 um
 east strip no longer fit side by side (1,913 um in revision A). The five
 256x32 macros therefore stand in one column, and the logic takes a column
 of its own between the maps and the buffers. Coordinates are die
-coordinates in um; flow/macro_place_compact.tcl places the macros from
-instance-name queries.
+coordinates in um in the layout of run release-1.6;
+flow/macro_place_compact.tcl places the macros from instance-name queries.
 
 =================  ===========  ======================  =====================
 Macro              Orientation  x                       y
@@ -1613,11 +1614,11 @@ u_model_map_0      FS           10.12 to 693.22         1,792.26 to 2,208.80
 u_model_map_1      N            10.12 to 693.22         1,295.46 to 1,712.00
 u_model_map_2      FS           10.12 to 693.22         798.66 to 1,215.20
 u_model_map_3      N            10.12 to 693.22         301.86 to 718.40
-u_record_fifo      FS           1,038.68 to 1,518.46    2,032.10 to 2,429.60
-u_line_buf_0       N            1,038.68 to 1,518.46    1,549.10 to 1,946.60
-u_line_buf_1       N            1,038.68 to 1,518.46    1,066.10 to 1,463.60
-u_row_buf_0        N            1,038.68 to 1,518.46    576.20 to 973.70
-u_row_buf_1        N            1,038.68 to 1,518.46    86.30 to 483.80
+u_record_fifo      FS           1,039.60 to 1,519.38    2,032.10 to 2,429.60
+u_line_buf_0       N            1,039.60 to 1,519.38    1,549.10 to 1,946.60
+u_line_buf_1       N            1,039.60 to 1,519.38    1,066.10 to 1,463.60
+u_row_buf_0        N            1,039.60 to 1,519.38    576.20 to 973.70
+u_row_buf_1        N            1,039.60 to 1,519.38    86.30 to 483.80
 =================  ===========  ======================  =====================
 
 Every macro's top edge lies 0.8 um above a multiple of 6.9 um, as in
@@ -1632,16 +1633,17 @@ regions between and around them:
   face in N), which the comparator reads, faces across the first channel
   (maps 0 and 1, y 1,712 to 1,792) and the third (maps 2 and 3, y 718 to
   799); port 0, which APB reads and writes, of maps 1 and 2 shares the
-  second, and that of maps 0 and 3 faces the 291 um free ends. Most of
-  port 1's address pins lie on the east face, toward the logic column
+  second, and that of maps 0 and 3 faces the free ends, 294 um at the
+  north and 291 um at the south. Most of port 1's address pins lie on
+  the east face, toward the logic column
   (addr1[2] to addr1[6] and csb1; addr1[0] and addr1[1] on the face with
   the data out, addr1[7] and addr1[8] on the other); port 0's lie on the
   west face, by the core edge, as in revision A.
-* Logic column, x 693.22 to 1,038.68 (345.5 um), the full core height.
-  The core's centre (839.5, 1,255.3) lies in it, so pix_clk's trunk ends
+* Logic column, x 693.22 to 1,039.60 (346.4 um), the full core height.
+  The core's centre (840.0, 1,256.6) lies in it, so pix_clk's trunk ends
   in logic, not over a macro.
 * Buffer column, 150.4 um from the east core edge: channels of 85.5,
-  85.5, 92.4 and 92.4 um north to south, and margins of 70.1 um (north)
+  85.5, 92.4 and 92.4 um north to south, and margins of 72.8 um (north)
   and 75.4 um (south). In N, a buffer's port 0 (data in and out on the
   south face, address and controls on the west face) faces south and
   west, and its port 1 (data out on the north face, address on the east
@@ -1649,7 +1651,7 @@ regions between and around them:
   data out, which m_def reads, faces south into the channel above line
   buffer 0, the m_def pins' end, and its write port faces the north
   margin.
-* East strip, x 1,518.46 to 1,668.88: the port registers and skid
+* East strip, x 1,519.38 to 1,669.80: the port registers and skid
   buffers of the three streams, pix_clk's first trunk cell, and the pixel
   input.
 
@@ -1666,8 +1668,8 @@ only, as revision A's do.
 
 Where the logic sits, by the data flow:
 
-* Pixel input (swi_pix_in): the east strip by the s_pix pins (y 1,275 to
-  1,625), which face the channel between the line buffers; it writes both
+* Pixel input (swi_pix_in): the east strip by the s_pix pins (y 1,277 to
+  1,627), which face the channel between the line buffers; it writes both
   line buffers' port 0 from the south faces' data-in pins.
 * Tracker and sequencer: the logic column beside the line buffers, where
   the line-buffer writes and the remap's start meet.
@@ -1680,15 +1682,15 @@ Where the logic sits, by the data flow:
   cycle with little logic.
 * Stitcher and row output: the logic column and the channels beside the
   row buffers, reading both row-buffer ports; the row output's skid buffer
-  in the east strip by the m_row pins (y 885 to 1,235).
+  in the east strip by the m_row pins (y 887 to 1,237).
 * Comparator: the logic column between the maps' two port-1 channels (y
   about 718 to 1,792), beside the stitcher, which feeds it.
 * Clusterer and record FIFO: the clusterer in the logic column's north
   half, writing the FIFO's port 0 at its north face; the record skid
-  buffer in the east strip by the m_def pins (y 1,645 to 1,985).
-* APB slave and register file: along the north edge, over the 291 um free
+  buffer in the east strip by the m_def pins (y 1,647 to 1,987).
+* APB slave and register file: along the north edge, over the 294 um free
   end of the model-map column and the north end of the logic column, by
-  the APB pins (x 324.5 to 1,354.5).
+  the APB pins (x 325.0 to 1,354.9).
 
 Wire budgets
 ~~~~~~~~~~~~
@@ -1728,7 +1730,7 @@ and back, one registered stage each way in the pixel domain, as in
 revision A (2,486 um to map 3's address pins there).
 
 East edge. The three streams' 107 bits enter and leave on met3 at a 10 um
-pitch, y 885.3 to 1,985.3, against the buffer column 150 um in. Each bit
+pitch, y 886.6 to 1,986.6, against the buffer column 150 um in. Each bit
 has its port register, and the skid buffers two registers a bit, about
 220 flops: at seven flops a row of the strip, 32 of the 404 rows along the
 pin span. The strip has some 320 vertical tracks on met2 and 160 on met4 for
@@ -1745,39 +1747,47 @@ south edge. The core inset is revision A's, so the straps stand at the
 same heights from the die's south edge as revision A's (the first at
 40.88 um). They align with the top's straps when the derivative's south
 edge stands on the same phase of the top's 60 um strap grid as revision
-A's would (Biarritz-SWI integration notes). The derivative
-has 41 pairs, 1,679 um long, fed at their west and east ends
-(signoff/power_sources_compact.toml, written by ``make compact-power-sources``
-from its floorplan). Static drop must be at most 3% per rail, with the
-macros at 4 and 5 mW. Drop along a strap fed at both ends grows with the
-strap's current and length: 48/41 of the current per strap on 0.864 of
-revision A's length gives about 1.01 times revision A's 0.21%.
+A's would (Biarritz-SWI integration notes). In run release-1.6 the
+derivative has 42 VPWR and 41 VGND straps, 1,679.92 um long, fed at their
+west and east ends (signoff/power_sources_compact.toml, written by ``make
+compact-power-sources`` from its floorplan). Static drop must be at most
+3% per rail, with the macros at 4 and 5 mW. Drop along a strap fed at both
+ends grows with the strap's current and length: 48/42 of the current per
+VPWR strap on 0.865 of revision A's length gives about 0.99 times revision
+A's 0.21% on VPWR in run release-1.6, and 48/41 per VGND strap about 1.01
+times its 0.17% on VGND.
 
 Clock tree
 ~~~~~~~~~~
 
-pix_clk enters at the middle of the east edge, (1,679.0, 1,255.3). Its
+pix_clk enters at the middle of the east edge, (1,679.5, 1,256.6). Its
 trunk, revision A's, has a clock inverter inside the pin and one at the
 core's centre, on the pin's row, which crosses line buffer 1. The SRAMs'
 obstructions fill met3 at that row and nearly all of met4, so the trunk's
 net runs round the macro through the channel north or south of it: about
-1.3 mm of wire against revision A's 0.95 mm, by estimate some 0.1 ns more
-on the trunk. Below it stands revision A's tap tree (section Clock
-tree): four levels of clock inverters, 16 taps at the medians of their
-sinks, each tap's tree built below it, early taps padded with buf_8
+1.2 mm of wire against revision A's 0.94 mm in run release-1.6, by
+estimate some 0.1 ns more on the trunk. Below it stands revision A's tap
+tree (section Clock tree): four levels of clock inverters, 16 taps at the
+medians of their sinks (15 in the layout of run release-1.6), each tap's
+tree built below it, early taps padded with buf_8
 cells. The builder hangs each macro clock pin off its tap's tree by a
 couple of buffers while the registers behind clock gates sit deeper, so
-a macro pin more than 0.3 ns before the latest register gets up to four
-clkbuf_2 cells in front of it (flow/clock_macro_pins.tcl). In the first
+a macro pin more than 0.3 ns before the latest register gets up to six
+clkbuf_2 cells in front of it (flow/clock_macro_pins.tcl), as on every
+level. In the first
 layout with the derivative's flow constraints, the record FIFO's write
 clock came 0.90 ns before the latest register, over the skew bound. The
-farthest sinks, at the west corners, lie 2,073 um from the
+farthest sinks, at the west corners, lie 2,076 um from the
 centre in Manhattan distance against revision A's 2,404 um, so the tree
 reaches them with less wire than revision A's or the grade's. The
 derivative is held to the project's 3.35 ns of insertion delay and 0.7 ns
 of skew at the slow corner, by the clock step after the tree and after
 routing in its layout folder; the tree stage's spread over three
-placements is recorded as for the grade.
+placements is recorded as for the grade. In run release-1.6 the clock step
+measured, over 8,715 register and 18 macro clock pins, an insertion delay
+of 2.950 ns and a skew of 0.319 ns after the tree on placement estimates,
+and 2.873 ns and 0.393 ns on the routed design with the hand-off
+extraction.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1790,11 +1800,12 @@ full groups within 140 um of every register (95 um in the APB slave,
 global placement among the registers, so they stand in the logic column,
 the channels, the east strip and the map column's ends, where the
 registers are. The plan's bound is 2% of the placed cell area, against
-1.79% for revision A and 1.99% for the grade. The registers stand in more
-separate places here (the logic column, the channels, the east strip and
-the map column's ends), each of which needs groups of its own, so the
-derivative's share is measured, not assumed: the floorplan check holds
-it on the placed design, and the spare report gives both shares.
+1.91% for revision A and 1.89% for the grade in run release-1.6. The
+registers stand in more separate places here (the logic column, the
+channels, the east strip and the map column's ends), each of which needs
+groups of its own, so the derivative's share is measured, not assumed:
+the floorplan check holds it on the placed design, and the spare report
+gives both shares.
 
 Layout and checks
 ~~~~~~~~~~~~~~~~~
