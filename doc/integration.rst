@@ -7,13 +7,16 @@ and by the APB clock pclk at 50 MHz. Its stream pins face the SoC's stream
 crossbar on the east edge, and pclk, the resets, APB and scan come in on the
 north edge. Signals use met1 to met4 only, and met5 carries the block's
 supply straps, which continue the top's. This note gives the chip team what
-it needs to place, power, time and test the block. Ports and registers are
-described in the Biarritz-SWI interface document.
+it needs to place, power, time and test the block. The compact derivative
+has a smaller outline of its own (section Compact derivative). Ports and
+registers are described in the Biarritz-SWI interface document.
 
-Figures name the run that made them. They come from run release-1.3, one
-``make signoff`` from a clean checkout, which signed off revisions B and A1,
-passed every check of revision A but two missed targets of cell count and
-cell area (listed as open), built the views of all three revisions and
+The note covers six levels: revisions A, B, A1 and B1, the 90 MHz grade
+and the compact derivative. Figures name the run that made them. They come
+from run release-1.6, one ``make signoff`` from a clean checkout of commit
+a6df800, which signed off revisions B, A1 and B1, the grade and the
+derivative, passed every check of revision A but two missed targets of cell
+count and cell area (listed as open), built the views of all six levels and
 timed them again outside the sign-off command.
 
 Hand-off views
@@ -76,8 +79,8 @@ Liberty of the two SRAMs and the SDC, as in this example at the slow corner:
 
 Sign-off also counts recovery, removal and clock-gating checks, so the two
 variables must be set to reproduce its figures. Such a session reproduced
-every sign-off slack of the three revisions within 0.43 ps, in both modes
-at all three corners, at every port path as well (run release-1.3; ``make
+every sign-off slack of the six levels within 0.60 ps, in both modes
+at all three corners, at every port path as well (run release-1.6; ``make
 handoff-check`` repeats it). The table gives revision A's figures, which revision
 A1 repeats. Revision B's differ only at its ports (stream budgets of 7.0 and
 6.9 ns). Its worst setup slack is revision A's at ss, and 3.181 ns at tt and
@@ -132,9 +135,9 @@ valid 5.0 ns before the next one (7.0 and 6.9 ns in revision B). APB has
 9.0 ns each way against pclk. In the SDC each budget is resolved on the
 routed layout at the register whose clock arrives nearest the mean, late
 arrival for -max and early for -min. At the slow corner, for example, an
-s_pix input of revision A gets 5.3 + 3.065 = 8.365 ns of -max input delay
-and an m_row output 5.0 - 3.065 = 1.935 ns of -max output delay (run
-release-1.3).
+s_pix input of revision A gets 5.3 + 2.850 = 8.150 ns of -max input delay
+and an m_row output 5.0 - 2.850 = 2.150 ns of -max output delay (run
+release-1.6).
 
 Pin order
 ---------
@@ -177,9 +180,9 @@ the block's pix_clk pin as a sink whose registers clock this late:
 Corner         Arrival at the mean     Earliest pin    Latest pin
                register, early/late
 =============  ======================  ==============  ==============
-ss_100C_1v60   2.773 / 3.065 ns        2.484 ns        2.882 ns
-tt_025C_1v80   1.561 / 1.726 ns
-ff_n40C_1v95   1.043 / 1.153 ns
+ss_100C_1v60   2.579 / 2.850 ns        2.484 ns        2.882 ns
+tt_025C_1v80   1.465 / 1.619 ns
+ff_n40C_1v95   0.992 / 1.096 ns
 =============  ======================  ==============  ==============
 
 The table gives revision A. At the slow corner its insertion delay is
@@ -192,14 +195,15 @@ arrivals at the mean register come from the same sessions that resolve the
 port delays. pclk reaches its registers 0.735 ns after its pin on average
 at the slow corner (sign-off's mean clock arrival).
 
-Every level has the same kind of tree. At the trunk's end stand four levels
+Every level has a tree of this kind. At the trunk's end stand four levels
 of clock inverters, 16 taps, each at the median of its sinks, and the tree
 builder builds the tree below each tap (the specification, section Clock
-tree). Behind the taps, 120 clock gates and 312 copies of them, each at the
-centre of its registers, gate most of the registers. Taps that arrive early
-get buf_8 cells in front of them, and a macro clock pin more than 0.3 ns
-before the latest register gets up to six clkbuf_2 cells, so that the tree
-is balanced across gated registers, free registers and macros.
+tree). In revision A, 120 clock gates and 312 copies of them, each at the
+centre of its registers, gate most of the registers behind the taps. Taps
+that arrive early get buf_8 cells in front of them, and a macro clock pin
+more than 0.3 ns before the latest register gets up to six clkbuf_2 cells,
+so that the tree is balanced across gated registers, free registers and
+macros.
 
 Power grid
 ----------
@@ -228,9 +232,10 @@ On the workload of the testbench (one row every 280 cycles at 75 MHz) the
 block draws 96.1 mW at the typical corner, about 53 mA at 1.8 V, of which
 25.0 mW in standard cells (run release-1.6; 104.9 mW before the clock gates
 of release 1.1). The nine SRAMs are counted at 4 mW for each 256x32 macro
-and 5 mW for each 512x32 macro, 40 mW in all. The block has 120 clock gates,
-whose enables are idle for most of a line period; the specification lists
-them with their duty on the workload.
+and 5 mW for each 512x32 macro, 40 mW in all, on top of the power that
+their Liberty views give, so that the macros take 71.1 mW of the total.
+The block has 120 clock gates, whose enables are idle for most of a line
+period; the specification lists them with their duty on the workload.
 
 Reset and scan
 --------------
@@ -255,9 +260,11 @@ scan_in[0..6] to scan_out[0..6] on pix_clk, each of 1,245 flops. Chain 7
 runs from scan_in[7] to scan_out[7] on pclk with 137 flops (run
 release-1.6). Chains never mix clocks. Shift is timed at 40 ns
 (25 MHz) on both clocks, and the reset pins must be held inactive while
-shifting. Capture has no SDC of its own. Every chain was flushed in simulation on
-the final netlists of revisions A, B and A1 (run release-1.3); revision A1
-has revision A's chains.
+shifting. Capture has no SDC of its own. Every chain was flushed in
+simulation on the final netlist of every level (run release-1.6, revision
+B1's and the compact derivative's in its second pass). Revisions B, A1 and
+B1 have revision A's chains, and the compact derivative's chains have the
+same lengths.
 
 Spare cells
 -----------
@@ -322,7 +329,7 @@ and revision B's constraints in constraints/revb. Scan chains, clocks and
 power are revision B's.
 
 The change is made in metal alone on revision B's routed database, from
-the same 11 spare cells and with the same 50 rerouted nets as revision A1,
+the same 12 spare cells and with the same 48 rerouted nets as revision A1,
 by the same script. Revision B's ECO stands in the east strip and used no
 spare, so the two changes do not meet. Every cell, the clock tree, the
 pins and the masks from via3 up are revision B's; only mcon, met1, via,
@@ -371,7 +378,7 @@ shift   ff_n40C_1v95   9.188 ns             0.092 ns
 
 The grade's pix_clk tree is built as revision A's is, the trunk and the
 16 taps, on the grade's own placement and registers, so its latencies
-differ from revision A's: at the slow corner the mean register
+differ from revision A's. At the slow corner the mean register
 arrival is 3.041 ns, the insertion delay 3.239 ns and the skew 0.392 ns
 over 9,153 clock pins (1.731 ns and 1.171 ns of mean arrival at the
 typical and fast corners). pclk reaches its registers 0.742 ns after its
@@ -383,9 +390,9 @@ standard cells, with the macros taken at 4.8 mW per 256x32 and 6.0 mW per
 512x32 (90/75 of revision A's figures). The static drop is 0.25% on VPWR
 (4.57 mV) and 0.21% on VGND (3.78 mV).
 
-Spare cells. 70 full and 50 near groups, 1,450 cells and 9,334 um2 (1.83%
-of the cell area). The plan is revision A's, with the clock gates covered
-as registers are.
+Spare cells. 66 full and 49 near groups, 1,382 cells and 8,877.3 um2
+(1.73% of the routed cell area, 1.89% of the placed). The plan is revision
+A's, with the clock gates covered as registers are.
 
 Compact derivative
 ------------------
@@ -435,10 +442,12 @@ Power and drop. 95.86 mW on the workload at the typical corner, 24.76 mW
 of it in standard cells, with the macros at 4 and 5 mW. The static drop is
 0.14% on VPWR (2.59 mV) and 0.13% on VGND (2.34 mV).
 
-Spare cells. 64 full and 49 near groups, 1,352 cells and 8,669.6 um2:
-1.96% of the placed cell area, which the 2% bound counts, and 1.79% of
-the routed. The plan is revision A's with the clock gates covered, as in
-the grade, so the derivative takes metal-only changes as revision A does.
+Spare cells. 67 full and 40 near groups, 1,325 cells and 8,609.5 um2, one
+of the near groups added after legalization: 1.94% of the placed cell area,
+which the 2% bound counts, and 1.78% of the routed (run release-1.6, in its
+second pass). The
+plan is revision A's with the clock gates covered, as in the grade, so the
+derivative takes metal-only changes as revision A does.
 
 Estimates
 ---------
