@@ -391,10 +391,10 @@ means the stage did not produce that figure.
    * - release 1.6, make signoff from a clean checkout, all six levels
      - a6df800
      - routed, filled, GDS, views
-     - RELEASE_WNS
+     - +0.533 (A), +0.451 (grade), +0.598 (compact)
      - 0
-     - RELEASE_HOLD
+     - +0.090 (A), +0.073 (grade), +0.078 (compact)
      - 0
      - 0
-     - RELEASE_AREA
+     - B, A1, B1, the grade and the derivative SIGNOFF PASS; A open on two goals; 32 of 34 steps, the rest passed in a second pass
      - release-1.6
