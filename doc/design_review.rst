@@ -550,6 +550,6 @@ C11 are that review's findings.
      - moderate
      - Measured instead of assumed: the trial placement's groups took
        1.98% of the placed cell area, and layout r2's 2.15%, over the
-       bound. The derivative now places at a density of 0.60, where they
-       take 1.96%. The small room is listed as open.
+       bound. The derivative places at a density of 0.60, where they
+       took 1.96% in layout r4 and take 1.94% in release 1.6's layout.
      - the floorplan check's spares item and the spare report

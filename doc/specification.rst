@@ -1813,12 +1813,14 @@ Layout and checks
 The derivative is laid out by revision A's flow in its own folders
 (``make compact-layout``), with flow/config_compact.mk on top of revision
 A's settings: the outline, the macro plan, a placement density of 0.60
-in place of 0.55, the grade's capture regions, tap tree and spare cover,
-the macro clock pins' delay cells, a buffer of its own for every output
+in place of 0.55, the grade's capture regions and spare cover, a buffer
+of its own for every output
 port whose net also feeds logic (a scan output whose chain ends beside
 its pin), and setup repair after routing on failing paths only. The denser placement keeps the spare groups under
-their bound: at 0.55 they took 2.15% of the placed cell area, at 0.60
-1.96%, and at 0.65 legalization left a register-file flop beyond the near
-groups' reach (run record compact-closure). Global routing must end
+their bound: with release 1.5's covers at 0.55 they took 2.15% of the
+placed cell area, at 0.60 1.96%, and at 0.65 legalization left a
+register-file flop beyond the near groups' reach (run record
+compact-closure). With release 1.6's covers at 0.60 they take 1.94% (run
+release-1.6). Global routing must end
 without overflow before detailed routing starts. Beyond sign-off, setup must keep at least +0.30 ns at the slow
 corner (revision A's margin), and hold is met at every corner.
