@@ -383,8 +383,9 @@ signoff:
 # go two at a time, five threads each: revisions A and B, then revision A1
 # and the 90 MHz grade, then revision B1 and the compact derivative. With
 # three side by side, a release run ran out of the machine's 47 GB of
-# memory and revision A1's run was killed (run record release-1.3); a pair
-# takes 27 to 33 GB and about 32 minutes (run record compact-closure).
+# memory and revision A1's run was killed (run record release-1.3). In
+# release 1.6 each run took 22 to 30 minutes and peaked at 14 to 21 GB of
+# summed process memory (run record release-1.6).
 layouts:
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory revb

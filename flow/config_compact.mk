@@ -19,11 +19,12 @@ export BUFFER_MARGIN_LEAST = 40
 
 # Placement
 # Spare groups cover the registers by reach, so a looser placement needs
-# more of them: at revision A's density of 0.55 they took 2.15% of the
-# placed cell area (2.14% at 0.5), over the 2% bound, and at 0.6 they take
-# 1.96% with less of the die over routing capacity (1.4% against 1.6%). At
-# 0.65 legalization left a register-file flop 34.7 um from its nearest
-# group, over the floorplan check's 27 + 5 um (run record compact-closure).
+# more of them: with release 1.5's covers, at revision A's density of 0.55
+# they took 2.15% of the placed cell area (2.14% at 0.5), over the 2%
+# bound, and at 0.6 1.96% with less of the die over routing capacity (1.4%
+# against 1.6%). At 0.65 legalization left a register-file flop 34.7 um
+# from its nearest group, over the floorplan check's 27 + 5 um (run record
+# compact-closure). With release 1.6's covers they take 1.94% at 0.6.
 export PLACE_DENSITY = 0.60
 
 # Capture flops
