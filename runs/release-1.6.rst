@@ -217,6 +217,10 @@ Not checked or left open
   on layout r4); its placed and synthesized netlists were proved equal to
   the RTL in the second pass, and sign-off proves the routed netlist equal
   to the synthesized one.
+* Since commit a6df800 the layout inputs have changed in one place, a
+  comment of flow/config_compact.mk, which changes no setting; a make in
+  the release folder at a later commit would still lay the derivative out
+  again, since the layout steps are keyed to their inputs' content.
 * Every level's sign-off figures were recorded by the run itself, so its
   record item compared nothing; the derivative's second sign-off run, with
   no ``--record``, compared its figures with those rows.
