@@ -143,7 +143,7 @@ Address       Name               Access  Reset         Fields
 0x040         VIEW0_STATE        RO      from INIT     [13:0] centre, [27:16] radius, [31] walls lost in the last good row
 0x044         VIEW1_STATE        RO      from INIT     as VIEW0_STATE
 0x048         VIEW2_STATE        RO      from INIT     as VIEW0_STATE
-0x050         STITCH_STATE       RO      0             [4:0] d01, [12:8] d12, [20:16] d20 in use
+0x050         STITCH_STATE       RO      0             [4:0] d01, [12:8] d12, [20:16] d20 (see below)
 0x060         ROWS_DROPPED       RC      0             [15:0] rows dropped for lack of a buffer, saturating
 0x064         ROWS_MALFORMED     RC      0             [15:0] short, long and cut rows, saturating
 0x068         ROWS_DISCARDED     RC      0             [15:0] rows discarded while waiting for a start of frame, saturating
@@ -162,11 +162,14 @@ of view v's tracker state at the next good row end.
 
 STITCH_STATE's reset value is zero. STITCH_STATE shows a band's chosen
 offsets from the end of its search, and the defaults from the moment the
-stitcher takes up the first row of a frame. No offsets are chosen at a band
-end that a frame end follows, so after a frame STITCH_STATE keeps the offsets
-its last band used. The defaults are taken as STITCH_DEFAULT stands when the
-stitcher takes up that row, after its last beat is accepted on s_pix and
-before its first beat is sent on m_row.
+stitcher takes up the first row of a frame. The defaults are taken as
+STITCH_DEFAULT stands when the stitcher takes up that row, after its last
+beat is accepted on s_pix and before its first beat is sent on m_row. No
+offsets are chosen at the band end of row 127. At a band end that a start of
+frame follows before any other row, offsets may be chosen or not, and are
+never used, so after such a frame STITCH_STATE shows the offsets its last
+band used or that band's choice. The same holds at a band end after which
+every row up to the frame's end is dropped or malformed.
 
 Model-map window
 ~~~~~~~~~~~~~~~~

@@ -292,17 +292,17 @@ of each seam at each offset d from -8 to +8, with view A at its nominal place:
 Each is added into its own 16-bit accumulator ACC_s(d), 51 in all. A band of
 16 rows gives at most 48,960, so the accumulators never overflow.
 
-At a band end, if at least one row has been added since the last band end or
-frame end, the stitcher chooses the offsets for the following rows. Among all
+At a band end after which another row of the same frame is stitched, if at
+least one row has been added since the last band end or frame end, the
+stitcher chooses the offsets for the following rows. Among all
 (d01, d12, d20) in -8 to +8 with d01 + d12 + d20 = 0 (217 choices) it takes the
 least total ACC01(d01) + ACC12(d12) + ACC20(d20). Ties go to the least
 \|d01\| + \|d12\| + \|d20\|, then the least d01, then the least d20, so the
 result does not depend on the order of the search. The accumulators are then
 cleared. The offsets of band b thus apply from the first row of band b+1.
-No offsets are chosen at a band end that a frame end follows, so after a
-frame STITCH_STATE keeps the offsets its last band used. STITCH_STATE shows
-a band's chosen offsets from the end of its search, and the defaults from the
-moment the stitcher takes up the first row of a frame.
+A choice at a band end after which no row of the frame is stitched would
+never be used; whether one is made there, and what STITCH_STATE shows and
+when, is given in the Biarritz-SWI interface, section Registers.
 
 At a frame end the accumulators are cleared, and the first row stitched after
 a frame end or a reset takes the firmware defaults d01 = STITCH_DEFAULT.d01 and
