@@ -115,9 +115,9 @@ APB
 
 APB3 with wait states. Every access takes several pclk cycles, because it is
 carried out in the pixel domain. PSLVERR is high, and the access has no
-effect, for an address that is not in the register map below, for a write to
-a read-only register, and for every access that starts while the pixel domain
-is in reset (as seen in pclk). Reads of write-only bits return zero.
+effect, for an address that is not in the register map below and for a write
+to a read-only register. How an access ends around a reset of either domain
+is given under Where requests meet. Reads of write-only bits return zero.
 
 Registers
 ---------
@@ -206,14 +206,15 @@ in the same cycle                           afterwards. In revisions A1 and B1 t
                                             counter reads the increment: 1, up to 2 for ROWS_MALFORMED and up to 3
                                             for WALLS_LOST.
 APB access and pix_rst_n                    An access in flight may or may not take effect, even if it ends with
-                                            PSLVERR. One whose setup phase begins at or after the first pclk edge
-                                            at which pix_rst_n is low has no effect and ends with PSLVERR after one
-                                            wait state, or after two while a handshake that the reset cut is still
-                                            being released; from the second such edge on, every access takes one
-                                            wait state. An access whose setup phase begins at the second pclk
-                                            edge after pix_rst_n rises, or later, completes normally, waiting while
-                                            the pixel domain leaves reset; one that begins earlier may end with
-                                            PSLVERR and no effect.
+                                            PSLVERR. One whose setup phase begins at a pclk edge at which pix_rst_n is
+                                            low, with pix_rst_n still low three pclk edges later, has no effect and
+                                            ends with PSLVERR after at most four wait states, and after one from the
+                                            fourth such edge of the reset on. If pix_rst_n rises sooner, the access
+                                            may instead wait while the pixel domain leaves reset, and then complete
+                                            normally or end with PSLVERR and no effect. An access whose setup phase
+                                            begins at the second pclk edge after pix_rst_n rises, or later, completes
+                                            normally, waiting while the pixel domain leaves reset; one that begins
+                                            earlier may end with PSLVERR and no effect.
 APB access and presetn                      The access is cut; its write may or may not take effect, but a map
                                             write is done whole or not at all. The first access after presetn
                                             ends completes normally.

@@ -491,13 +491,10 @@ presetn                 Resets the APB half only. PREADY is low while it is asse
                         The register file, the data path and the model maps run on.
 ======================  =============================================================
 
-An APB access that is in flight when either reset is asserted may or may not
-take effect, even when it ends with PSLVERR. Once the pixel domain's reset has
-been seen in pclk through a synchronizer, every new APB access ends at once
-with PSLVERR high and no effect, and so does an access whose handshake the
-reset cut. The pixel half answers no request until it has seen the request
-low after its reset, so a request left over from before the reset is never
-carried out twice.
+How an APB access ends when it meets either reset is given in the
+Biarritz-SWI interface, section Where requests meet. The pixel half answers
+no request until it has seen the request low after its reset, so a request
+left over from before the reset is never carried out twice.
 
 Modes
 ~~~~~
